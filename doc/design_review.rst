@@ -1,0 +1,154 @@
+Marimba-STC design review
+=========================
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each row below is a case that was worked through the plan and failed,
+with the fix that the plan now carries and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - SRAMs turned by 90 degrees to fit a 74 um die. The 24 nm M4 pins on the
+       long side can only be reached by an M4 wire crossing a vertical edge,
+       and the via pads overhang into the macro's obstruction.
+     - serious
+     - SRAMs upright, core one SRAM high, 12:1 outline of about 2,040 by
+       170 um, core at the west end.
+     - Pin-access run of the turned orientation (runs/), routing of the real
+       layout.
+   * - 2
+     - Six reads to six idle banks in three beats need six transfers at one a
+       cycle, so the last one returns 11 cycles after acceptance.
+     - serious
+     - Queue bypass into an idle bank (7 or 8 cycles), oldest-first response
+       order, and the 10-cycle bound stated only for an idle bank with no
+       earlier response waiting and ``resp_ready`` high.
+     - ``read_meet`` checks the bound in that case and prints the others.
+   * - 3
+     - (5, 500), RC, U(64) wrote (6, 564) because the read-clear forwarded the
+       old value, and two read-clears returned the same counts.
+     - serious
+     - Each operation carries a response value and a write value, and only
+       the write value is forwarded.
+     - Murphi pipeline model, ``hazards`` (RC-U, RC-RC, U-RC-U in one beat
+       and across beats).
+   * - 4
+     - A bank gated off after a read misses the credit that comes back later,
+       and an entry arriving at a gated bank is lost, so the bank deadlocks.
+     - serious
+     - Only the pipeline and SRAM are gated. Queue write side, credits and
+       handshakes run on the free clock, and the gate is on during reset.
+     - ``sparse``, ``backpressure``, Murphi message model.
+   * - 5
+     - The kit has no scan flop with an asynchronous clear, so asynchronous
+       resets and full scan cannot both hold.
+     - serious
+     - Synchronous resets from synchronizers, reset in every gate enable,
+       minimum lengths stated in the interface.
+     - ``core_reset``, ``reg_reset``, ``both_resets``, gate-level runs from
+       random starts, four-state reset simulation.
+   * - 6
+     - A registered spill stop at the hub lets up to 24 records out of
+       operations already issued, against 16 places.
+     - moderate
+     - A spill queue in each bank with a local stop over its own in-flight
+       updates.
+     - ``spill_stall``, Murphi pipeline model.
+   * - 7
+     - One reset synchronizer at the west end drove banks about 800 um away in
+       one cycle.
+     - moderate
+     - Core synchronizer at the hub and one register stage for each bank pair
+       at equal depth.
+     - Placed timing of the reset paths, ``core_reset`` at minimum length.
+   * - 8
+     - One parity event per crossing handshake at a 10:1 clock ratio drops
+       errors, and two banks can report in one cycle.
+     - moderate
+     - Count and first index kept in the core domain and read as a snapshot.
+       Clear and injection sent as requests.
+     - ``parity`` (errors in two banks in one beat, then the count).
+   * - 9
+     - A forwarding operation still checked the stale SRAM word, so one error
+       was logged twice and a good forwarded read returned an error.
+     - moderate
+     - A forwarding operation checks nothing, and the interface states what
+       an injected error becomes when an operation merges before it is read.
+     - ``parity`` (injection followed by U-R and U-U on one counter).
+   * - 10
+     - After a register reset alone, a request held across it could run twice
+       and stale status could be read.
+     - moderate
+     - A request is taken only after ``reg_req`` has been seen low, and the
+       outcome is stated.
+     - ``reg_reset``.
+   * - 11
+     - A core reset alone in mid-traffic discards queued spills and reads,
+       and the valid outputs drop before ready.
+     - minor
+     - The interface states what is discarded and what each port shows.
+     - ``core_reset``.
+   * - 12
+     - Queue depth against throughput: 2.0 updates a cycle at 12 entries,
+       1.985 to 2.0 at 10 and 1.78 to 1.99 at 8.
+     - minor
+     - The depth is no lower than the one that sustains 2.0.
+     - ``workload`` (``FIGURE updates_per_cycle``).
+   * - 13
+     - The parity tree is 240 to 310 ps, not 150, and the SRAM's 50 ps hold
+       needs buffers on about 50 inputs of each SRAM.
+     - minor
+     - Budget figures corrected in the plan.
+     - Placed and routed timing at SS and FF.
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - With the spill port stalled and one free place in a bank's spill
+       queue, update A in flight lets update B issue, because the stop only
+       counts what is already in flight. Both wrap and B's carry is lost.
+     - serious
+     - An update issues only when the queue has a place for its own record
+       and for one from every update in flight.
+     - Murphi pipeline model (the old rule is kept as a switch and shows the
+       lost carry), ``spill_stall``.
+   * - 15
+     - A reset synchronizer that asserts asynchronously drives the handshake
+       outputs low at any point in the cycle, so a neighbour's flops can see
+       a transfer that the block never made.
+     - serious
+     - Both resets are synchronized on assertion as well as release. The
+       port registers clear on a clock edge one cycle before the logic
+       behind them.
+     - ``core_reset``, ``reg_reset`` (ports change only on an edge, and one
+       cycle ahead of the logic).
+   * - 16
+     - A core reset during a snapshot crossing clears the snapshot on a
+       ``clk`` edge that can coincide with the ``reg_clk`` capture, so a read
+       returns an index that never had an error.
+     - moderate
+     - The snapshot flops have no reset and change only on a new request,
+       and the minimum core reset outlasts the acknowledge synchronizer and
+       the capture.
+     - ``both_resets`` (core reset at each cycle of a crossing).
