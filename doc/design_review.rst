@@ -152,3 +152,34 @@ Findings of the second review
        and the minimum core reset outlasts the acknowledge synchronizer and
        the capture.
      - ``both_resets`` (core reset at each cycle of a crossing).
+
+Findings of the models
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - An update wraps a counter and a read-clear of it follows while
+       ``spill_ready`` is low. The read-clear response leaves before the
+       record, so a store that clears its copy on the response counts the
+       record one field too high.
+     - moderate
+     - None yet. The interface states that the two ports are not ordered.
+       A fix would hold a read-clear until its bank's earlier records have
+       left the block.
+     - Murphi pipeline model (``CHECK_STORE_CLEAR`` switch). Open.
+   * - 18
+     - With responses waiting and ``resp_ready`` low, a bank holds one
+       credit, so the second of two reads of one counter in one beat waits
+       and then reads the word, and logs an injected error a second time.
+     - minor
+     - An idle bank is defined to have an empty spill queue and every
+       response credit home, which the merge rule needs.
+     - Murphi pipeline model (``IDLE_WITHOUT_PORTS`` switch), ``parity``.

@@ -128,7 +128,8 @@ identifies each response.
 Latency. A read or read-clear into an idle bank, with no earlier response
 waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
 acceptance edge, and never later than 10. A bank is idle when it has no
-queued or in-flight operation. A bank that has been sent no command for 32
+queued or in-flight operation, its spill queue is empty and every one of its
+response credits has come back. A bank that has been sent no command for 32
 cycles, with ``resp_ready`` and ``spill_ready`` high throughout, is idle. In
 every other case the latency depends on
 the load and is not bounded by this document. The response port sends at
@@ -160,8 +161,15 @@ round-robin.
 
 For every counter, the wide value is the number of records with that carry
 bit times 2^14 (packets) or 2^24 (bytes), plus the counter's current field.
-This equals the sum of its updates since its last read-clear, as long as the
-wide-counter store clears its copy when it sees the read-clear response.
+This equals the sum of every update accepted since the block's reset.
+
+The spill and response ports are not ordered with each other. A record made
+by an update accepted before a read-clear can leave after the read-clear's
+response, while ``spill_ready`` is low or while records of other banks are
+ahead of it. A wide-counter store that clears its copy on a read-clear
+response can therefore count that record against the new period. The block
+gives no way to tell such a record apart, and this is listed as an open
+finding in the Marimba-STC design review.
 
 When ``spill_ready`` is held low, the spill queues fill, the banks that would
 produce a record stop issuing updates, their command queues fill and

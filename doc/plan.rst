@@ -90,6 +90,13 @@ An operation issues on a read edge when its bank is not sweeping and
 - an update finds room in the bank's spill queue for its own record and for
   one from every update already in flight (stages 1, 2 and 3).
 
+The updates in flight are those in stage 1, stage 2 and stage 3 before its
+write edge. On a read edge that is at most the operation in stage 2. The stop
+uses the spill queue's occupancy before the edge, so a record that leaves on
+the same edge does not free a place in time. An entry written into an empty
+queue on an edge issues on the next read edge at the earliest, which is the
+queue bypass.
+
 The bank holds ``RESP_DEPTH`` response credits. It spends one on issuing a
 read or read-clear and gets it back one cycle after the hub sends a response
 of the bank. The loop from issue to the credit's return is six cycles, so

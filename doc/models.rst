@@ -1,0 +1,273 @@
+Marimba-STC models
+==================
+
+The bank pipeline and the credit protocol of Marimba-STC are model-checked in
+Murphi with Rumur before their RTL is written. There are two models in
+``model/murphi``. ``stc_bank_pipe.m`` is one bank, edge by edge, with its data
+path. ``stc_messages.m`` is the ingress, two banks and the hub at the level of
+the messages between them. Both are run at the smallest sizes at which
+requests collide, with two counters or two banks and queues of one to four
+entries.
+
+``make model`` (that is, ``make -C model/murphi``) generates each verifier
+with ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -pthread`` and
+runs it under a time-out of 300 s. Outputs go to ``build/murphi``. The target
+fails if a run that must pass finds an error, if a run that must find a given
+error does not find it, or if a run times out.
+
+Bank pipeline model
+-------------------
+
+The model follows the bank pipeline of the Marimba-STC plan, one rule firing
+for each edge of the bank clock:
+
+- the phase flop, with issue from the queue head on a read edge and the SRAM
+  write of the operation issued three edges earlier on a write edge;
+- stage 1, stage 2, the add stage with the forward select, and stage 3,
+  which loads only when stage 2 holds an operation;
+- the hazard compare of the issuing operation with the operation in stage 2,
+  which is the only one whose write is still to come;
+- forwarding of the write value, read-clear writing zero, reads not writing,
+  and the parity check skipped on a forwarded operation;
+- the spill queue with its local stop, and the response credits with their
+  return one cycle after the response leaves.
+
+Each edge the environment writes up to two entries into the bank queue (U,
+R or RC to either counter), and drives ``spill_ready`` and the response drain
+of the bank. An injection can be armed between two edges. The bank starts
+after the sweep, with every word zero and correct parity.
+
+==============================  ========  ======================================
+constant                        main run  meaning
+==============================  ========  ======================================
+``COUNTERS``                    2         counters, symmetric (a scalarset)
+``PACKET_FIELD``                4         2-bit packet field
+``BYTE_FIELD``                  4         2-bit byte field
+``INC_MIN``, ``INC_MAX``        0, 1      byte increments of an update
+``QUEUE_DEPTH``                 2         bank command queue
+``SPILL_DEPTH``                 2         bank spill queue
+``RESP_DEPTH``                  2         response credits and response queue
+``WAIT_LIMIT``                  4         bound of the wait check below
+``INJECTION``                   false     parity injection, on in the parity run
+==============================  ========  ======================================
+
+A reference is stepped when an operation issues. A bank issues in queue order,
+so this is acceptance order. It holds each counter's fields and whether its
+stored word has bad parity, and it gives each operation its expected response
+value, parity outcome and carries. We check:
+
+- every response entering the hub response queue against the reference value
+  at that point in acceptance order, so a read sees every earlier update and
+  no later one;
+- the carries of every update against the reference, so exactly one record is
+  made for each wrap and none without one, and no record arrives at a full
+  spill queue;
+- the stored word against the reference whenever no write to it is in flight;
+- the parity outcome of every operation: an error is seen and logged exactly
+  when the word is bad and the operation does not take the value in flight;
+- response credits conserved (held, spent in flight, queued and returning add
+  up to ``RESP_DEPTH``), and never above the limit or below zero;
+- that the second of two entries to one counter, written on one edge into an
+  idle bank, takes the first one's value in flight (see the counterexamples
+  for what idle has to mean);
+- a bounded wait: an entry at the head of the queue issues within three edges
+  of every stretch in which neither the spill queue nor the response queue is
+  held by its port.
+
+Together the record check and the field check give the wide-value rule of the
+Marimba-STC interface (records times the field size plus the field equals the
+sum of updates since the last read-clear), with each record counted for the
+update that made it. The wait bound stands for the deadlock check. Rumur's
+own deadlock detection stays on, but the phase flop changes on every edge, so
+no state of this model ever stutters.
+
+The model leaves out:
+
+- the clear sweep, both resets and the clock gate;
+- the ingress, its credits and tags. The environment writes any entries that
+  fit in the queue, which covers every pattern the ingress can send;
+- the hub. A record or response leaves the bank's queue on any edge the
+  environment chooses, and the hub is in the message model;
+- the data of a response or record once it is queued, which is checked on
+  entry;
+- the error log count and first index. Each logged error is checked as it
+  occurs;
+- the register crossing, and more than one bad word at a time.
+
+Message model
+-------------
+
+The message model contains the ingress register with the per-bank free counts
+and the ``cmd_ready`` rule of the plan, two banks with their queues, the
+queue credit return, the response credits, the hub response queues with the
+oldest-first select by arrival stamp, the response output register, the bank
+spill queues, the hub spill FIFO with its round-robin, the spill output
+register and the stall of both ports.
+
+The ingress is clocked. One rule is one edge of it, which writes the beat in
+the ingress register into the bank queues, lowers the free counts by its
+entries, may accept a new beat while ``cmd_ready`` is high, and registers
+``cmd_ready`` from the counts before the edge. Every other message is a rule
+of its own that can fire at any time: a bank issuing, a bank writing an
+operation (with or without a wrap), a queue credit reaching the ingress, a
+response or record moving to the next register, a transfer at a port and a
+response credit reaching its bank. A port stall is a transfer rule that does
+not fire.
+
+A message that the state does not expect is an error: an entry arriving at a
+full queue, a free count below zero, a queue or response credit returned that
+was never spent, a response or record arriving at a full queue. We also check
+that queue and response credits are conserved, that ``cmd_ready`` is high
+only with room for two beats in every bank, that the response output register
+always takes the response that reached the hub first (against a list of the
+waiting responses in arrival order, which also gives per-bank response order),
+and deadlock freedom with Rumur's stuttering detection. That detection does
+find a stuck state here: with the response credit return removed, it reports
+a deadlock.
+
+====================  =========  ===============  ===========================
+constant              spill run  responses run    meaning
+====================  =========  ===============  ===========================
+``BANKS``             2          2                banks
+``QUEUE_DEPTH``       4          4                bank command queue
+``READY_FREE``        4          4                free entries for cmd_ready
+``IN_FLIGHT``         1          1                issued and not yet written
+``RESP_DEPTH``        1          2                response credits
+``SPILL_DEPTH``       1          1                bank spill queue
+``SPILL_HUB_DEPTH``   1          1                hub spill FIFO
+``STAMP_MOD``         4          8                hub arrival count
+``WRAPS``             true       false            updates may send a record
+====================  =========  ===============  ===========================
+
+The ready rule reserves four entries, two for each of two beats, so a queue
+of two or three entries never raises ``cmd_ready``. The model therefore runs
+at four. It leaves out the data, read-clears (which travel as reads), a second
+operation in flight in a bank (the pipeline model has it), and the tie-break
+by acceptance stamp, because no two responses reach the hub at once in this
+model. A spill run with a bank spill queue of two entries did not finish in
+five minutes on two threads.
+
+Results
+-------
+
+Measured with ``make -C model/murphi`` on 4 threads, with other jobs on the
+machine.
+
+====================  ==========  ===================================  =========  ======  ============================
+run                   model       constants changed                    states     time    result
+====================  ==========  ===================================  =========  ======  ============================
+``pipe_main``         pipeline                                         3,231,842  147 s   no error
+``pipe_parity``       pipeline    1-bit fields, injection on           1,155,142  52 s    no error
+``msg_spill``         messages                                         8,216,320  75 s    no error
+``msg_responses``     messages    no wraps, 2 credits, stamps mod 8    4,661,504  44 s    no error
+``pipe_old_stop``     pipeline    1-bit packets, old spill stop        351,127    10 s    spill record lost
+``pipe_store_clear``  pipeline    1-bit packets, store-clear check     95,069     2 s     read-clear overtakes record
+``pipe_idle_pair``    pipeline    1-bit packets, idle without ports    156,762    4 s     pair reads the word
+``msg_old_stop``      messages    old spill stop                       1,660      0 s     spill record lost
+``msg_stamp``         messages    no wraps, 2 credits, stamps mod 4    81,351     0 s     response out of order
+====================  ==========  ===================================  =========  ======  ============================
+
+The whole target took 6.5 minutes. A run that stops at an error explores a
+number of states that changes from one run to the next with the thread
+schedule.
+
+Decisions
+---------
+
+The specification left these open. Each is written so that it can be taken
+into it as it stands.
+
+- A bank counts the updates in stage 1, in stage 2 and in stage 3 before its
+  write edge as in flight for the spill stop. On a read edge that is only the
+  operation issued on the previous read edge.
+- The spill stop compares the occupancy of the spill queue before the edge, so
+  a record that leaves on the issuing edge does not count as a free place.
+- An entry written into a bank queue on an edge issues on the next read edge
+  at the earliest. There is no queue bypass.
+- The hazard compare is made on the read edge against the operation in stage
+  2. When the previous read edge issued nothing, there is no hazard.
+- Stage 3 keeps its write value until it loads again, and only an operation
+  whose hazard bit is set takes it.
+- A response credit returns to its bank one cycle after the response leaves
+  on the response port, which gives the six-cycle loop of the Marimba-STC
+  plan, section Bank pipeline.
+- An injection is taken by the first write edge of an update or read-clear to
+  its index after it is armed. A read never takes it.
+- The ingress lowers a bank's free count on the edge that writes the beat's
+  entries into the bank queue. ``cmd_ready`` is registered on every edge from
+  the free counts before that edge, less the entries of the beat in the
+  ingress register.
+- A beat with slot 0 idle and slot 1 valid is taken like any other.
+- The hub arrival count must have more values than the hub can hold waiting
+  responses. With exactly as many, the oldest response looks the newest.
+
+Counterexamples
+---------------
+
+Each case below is found by the run named with it and is a case for the
+testbench. In the pipeline model an entry is written into the bank queue one
+cycle after the acceptance edge of its beat.
+
+Spill stop without the issuing update (``OLD_SPILL_STOP``, runs
+``pipe_old_stop`` and ``msg_old_stop``). With the stop asking only for room
+for the updates already in flight, a record is lost:
+
+- bring one counter of a bank next to a packet wrap and send it two updates in
+  one beat, so that the second wraps and its record waits in the spill queue;
+- hold ``spill_ready`` low from then on;
+- send updates to that bank, one every two cycles, so that one of them wraps
+  while the spill queue has one free place and the next one, issued two
+  cycles later, wraps as well.
+
+The second record has no place. With the stop of the plan the second update
+waits. At full size the testbench holds ``spill_ready`` low until the hub FIFO,
+the spill output register and the bank's spill queue are one short of full,
+and then sends wrapping updates to one bank. Every record must appear, in
+order, once ``spill_ready`` rises.
+
+Read-clear ahead of an earlier record (``CHECK_STORE_CLEAR``, run
+``pipe_store_clear``). The Marimba-STC interface, section Spill port, says
+that the wide value equals the sum of the updates since the last read-clear
+as long as the wide-counter store clears its copy when it sees the
+read-clear response. That does not hold:
+
+- send an update that wraps a counter, then a read-clear of the same counter;
+- hold ``spill_ready`` low from the cycle the record is made, with
+  ``resp_ready`` high.
+
+The read-clear response is transferred while the record of the earlier update
+still waits. A store that clears on the response then adds the record to the
+new count, one field size too many. Records of other banks ahead of it in the
+hub can delay it in the same way with ``spill_ready`` high. This needs a
+change to the design or to the statement. The design could hold a
+read-clear response until every record that its bank made before it has been
+transferred, or the statement could be limited to a spill path that is empty
+when the read-clear is sent.
+
+Pair to an idle bank that does not forward (``IDLE_WITHOUT_PORTS``, run
+``pipe_idle_pair``). The Marimba-STC interface, section Parity and the error
+log, says that the second of two operations on one counter sent in one beat to
+an idle bank always takes the first one's value in flight, where idle means
+no queued or in-flight operation. That does not hold when the bank is short of
+response credits or of spill places:
+
+- with ``resp_ready`` low, leave responses of the bank waiting at the hub so
+  that it holds one response credit (three waiting responses at full size);
+- send two reads of one counter in one beat.
+
+The first read takes the last credit, and the second waits for a credit and
+reads the word. The same happens to two updates when the spill queue has
+room for only one record. The outcome differs only with an injected error,
+which the second operation then sees and logs a second time. The statement
+holds when idle also means an empty spill queue and every response credit
+home, which the model checks in every run. A bank that meets the interface's
+rule of 32 cycles with ``resp_ready`` and ``spill_ready`` high should meet
+both conditions, and the testbench can confirm it.
+
+Arrival count too small (``STAMP_MOD`` set to 4, run ``msg_stamp``). With two
+banks of two responses each waiting at the hub and a count of only four
+values, the oldest response has age zero and the output register takes a
+newer one. This is the reason for the decision on the count above. At full
+size the testbench fills the response queues of all eight banks with
+``resp_ready`` low, then raises it and checks that responses leave in the
+order in which they reached the hub.
