@@ -129,8 +129,10 @@ Latency. A read or read-clear into an idle bank, with no earlier response
 waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
 acceptance edge, and never later than 10. A bank is idle when it has no
 queued or in-flight operation, its spill queue is empty and every one of its
-response credits has come back. A bank that has been sent no command for 32
-cycles, with ``resp_ready`` and ``spill_ready`` high throughout, is idle. In
+response credits has come back. Every bank is idle once the block has been sent
+no command for 256 cycles with ``resp_ready`` and ``spill_ready`` high
+throughout, because it holds at most 128 waiting reads and sends one
+response a cycle. In
 every other case the latency depends on
 the load and is not bounded by this document. The response port sends at
 most one response a cycle, so reads that meet there wait in turn.
@@ -263,13 +265,13 @@ changes only on an edge of its clock. Both clocks must run during a reset.
 
 Core reset, ``rst_n``. The minimum length is 64 cycles of ``clk``.
 
-- Two to three edges after ``rst_n`` falls, ``cmd_ready``, ``resp_valid`` and
+- Three to four edges after ``rst_n`` falls, ``cmd_ready``, ``resp_valid`` and
   ``spill_valid`` go low on one edge. The logic behind them enters reset one
   cycle later.
 - The reset discards every queued and in-flight command, every waiting
   response and spill record, the error log and an armed injection. The counter
   contents are lost.
-- After ``rst_n`` rises, the logic leaves reset three to four cycles later and
+- After ``rst_n`` rises, the logic leaves reset four to five cycles later and
   every bank writes zero with correct parity to all of its 2048 words, one word
   a cycle. ``cmd_ready`` rises on the cycle after the sweep ends and
   ``STATUS`` bit 0 becomes 1.
@@ -279,14 +281,14 @@ Core reset, ``rst_n``. The minimum length is 64 cycles of ``clk``.
 
 Register reset, ``reg_rst_n``. The minimum length is 4 cycles of ``reg_clk``.
 
-- Two to three edges after ``reg_rst_n`` falls, ``reg_ack`` goes low, and the
+- Three to four edges after ``reg_rst_n`` falls, ``reg_ack`` goes low, and the
   register logic enters reset one cycle later. An access in progress is
   abandoned and ``INJECT`` reads zero again.
 - The core keeps running. The counters, the error log and an injection that
   has already crossed into the core are unaffected. A crossing that the
   register side had started is finished by the core side, and a new crossing
   starts only after the core side has answered the old one.
-- After ``reg_rst_n`` rises, the register logic leaves reset three to four
+- After ``reg_rst_n`` rises, the register logic leaves reset four to five
   cycles later and takes the next request once it has seen ``reg_req`` low.
 
 Both resets together behave as each alone. The minimum core reset is longer
