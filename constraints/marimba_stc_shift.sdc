@@ -24,8 +24,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [get_ports {cmd_ready resp_valid resp_data[*] spill_valid spill_data[*]}]
-set_load 10 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
+# The link layer and bulk-memory ports have no load of their own in this mode, so they take the 10 fF of every other port.
+set_load 10 [all_outputs]
 
 # SCAN CHAINS, WEST
 set core_arrival [at_mean_arrival clk]
