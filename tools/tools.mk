@@ -1,0 +1,71 @@
+# TOOLS
+GATESYN        ?= gatesyn
+LAYPNR         ?= laypnr
+EQCHECK        ?= eqcheck
+OPENROAD       ?= openroad
+SIGNOFF        ?= signoff
+
+SYNTH_TIMEOUT  ?= 1800
+PNR_TIMEOUT    ?= 3600
+EQCHECK_BUDGET ?= 3000
+# Both resets pass two synchronizer flops and a logic stage before the last
+# registers see them, so they are held well past that.
+EQCHECK_RESET_CYCLES ?= 16
+
+# SYNTHESIS
+# The SDC sources the sign-off helper, so its folder is open to the read.
+define run_synth
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "[flow] 1_synth"
+	@timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl \
+	  > $(BUILD_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
+endef
+
+# LAYOUT
+# $(1) is the stage, $(2) its script.
+define run_pnr
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "[flow] $(1)"
+	@timeout $(PNR_TIMEOUT) $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS) \
+	  -log $(BUILD_DIR)/logs/$(1).log $(2) > $(BUILD_DIR)/logs/$(1).out 2>&1 \
+	  || { tail -40 $(BUILD_DIR)/logs/$(1).out; exit 1; }
+endef
+
+# PICTURES
+# laypnr draws nothing and its databases are its own, so OpenROAD draws from DEF.
+# $(1) is the DEF, $(2) the picture.
+define run_picture
+	@echo "[flow] picture $(2)"
+	@PICTURE_DEF=$(1) PICTURE_FILE=$(2) QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -exit -no_splash -no_init -gui scripts/picture.tcl \
+	  > $(BUILD_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
+endef
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = timeout 900 $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# EQUIVALENCE
+# eqcheck refuses a path through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one below. The scan outputs
+# are tied low in the RTL and come off both sides, and scan_en is held at 0.
+EQCHECK_DIR  = $(BUILD_DIR)/eqcheck
+EQCHECK_LIBS = $(SLOW_LIB_FILES)
+
+# $(1) is the netlist to prove.
+define run_eqcheck
+	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	@echo "[flow] eqcheck $(1)"
+	@$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	@cp -r $(BUILD_DIR)/1_synth_stages $(EQCHECK_DIR)/in/stages
+	@python3 tools/eqcheck_job.py --netlist $(1) --out $(EQCHECK_DIR)/in/net.v --job $(EQCHECK_DIR)/job.yaml \
+	  --top $(DESIGN_NAME) --remove-port scan_out --clock clk --clock reg_clk --constant scan_en=0 \
+	  --reset rst_n=0 --reset reg_rst_n=0 --reset-cycles $(EQCHECK_RESET_CYCLES) \
+	  --budget $(EQCHECK_BUDGET) --threads $(THREADS) --hints in/stages \
+	  --findings $(EQCHECK_DIR)/in/ref.findings $(EQCHECK_LIBS)
+	@cd $$(realpath $(EQCHECK_DIR)) && timeout $$(( $(EQCHECK_BUDGET) + 300 )) $(EQCHECK) --config job.yaml \
+	  > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+endef
