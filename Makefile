@@ -1,0 +1,139 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS   ?= 8
+export BUILD_DIR ?= build/flow
+
+include flow/settings.mk
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+export NETLIST ?= $(BUILD_DIR)/1_synth.v
+export PADDING_LIST = $(BUILD_DIR)/padding_masters.txt
+
+.PHONY: all flow synth floorplan place picture ci-flow eqcheck early \
+        check-floorplan check-floorplan-fails clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# STAMPS
+# A stage reruns when the content of one of its inputs or the value of one of
+# its settings changes, not when a file is only touched.
+stamp = $(BUILD_DIR)/stamps/$(1).sha
+define write_stamp
+	@mkdir -p $(BUILD_DIR)/stamps
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+SYNTH_VARS   = DESIGN_NAME VT_LIST DONT_USE_CELLS SYNTH_EFFORT SLOW_LIB_FILES
+
+$(call stamp,1_synth): FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VARS))
+
+$(BUILD_DIR)/1_synth.v: $(call stamp,1_synth)
+	$(run_synth)
+	@python3 scripts/cell_counts.py --max-share SL=$(SLVT_MAX_SHARE) $@ | tee $(BUILD_DIR)/1_synth.counts.rpt
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own .odb and .def.
+PNR_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 3_1_pdn 3_2_tracks 4_scan_swap 5_place
+
+2_1_floorplan_script = flow/floorplan.tcl
+2_1_floorplan_inputs = $(NETLIST) $(FUNC_SDC)
+2_1_floorplan_vars   = CORE_UTILIZATION OUTLINE_RATIO CORE_ROWS CORE_MARGIN PLACE_SITE SLOW_LIB_FILES
+
+2_2_macros_script    = flow/macros.tcl
+2_2_macros_inputs    = $(BUILD_DIR)/2_1_floorplan.odb
+2_2_macros_vars      = MACRO_MASTER MACRO_HALO WEST_MODULES HUB_MODULES QUEUE_UNITS REGION_MIN_WIDTH PDN_M9_PITCH PDN_M9_FIRST RESERVED_EVERY RESERVED_FIRST
+
+2_3_pins_script      = flow/pins.tcl
+2_3_pins_inputs      = $(BUILD_DIR)/2_2_macros.odb $(PIN_ORDER_FILE)
+2_3_pins_vars        = PIN_LAYER_EDGE PIN_LAYER_WEST RESERVED_EVERY RESERVED_FIRST
+
+2_4_taps_script      = flow/taps.tcl
+2_4_taps_inputs      = $(BUILD_DIR)/2_3_pins.odb
+2_4_taps_vars        = TAP_CELL TAP_DISTANCE TAP_LIMIT MACRO_HALO
+
+3_1_pdn_script       = flow/pdn.tcl
+3_1_pdn_inputs       = $(BUILD_DIR)/2_4_taps.odb
+3_1_pdn_vars         = PDN_M8_WIDTH PDN_M8_ROWS PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_FIRST PDN_PIN_LAYER \
+                       RESERVED_LAYERS RESERVED_EVERY RESERVED_FIRST
+
+3_2_tracks_script    = flow/tracks.tcl
+3_2_tracks_inputs    = $(BUILD_DIR)/3_1_pdn.odb
+3_2_tracks_vars      = RESERVED_LAYERS RESERVED_EVERY RESERVED_FIRST
+
+4_scan_swap_script   = flow/scan_swap.tcl
+4_scan_swap_inputs   = $(BUILD_DIR)/3_2_tracks.odb
+4_scan_swap_vars     = SCAN_FLOP_FROM SCAN_FLOP_TO SCAN_ENABLE SCAN_PLAIN SCAN_TIE_CELL SCAN_TIE_PIN SCAN_TIE_GROUP
+
+5_place_script       = flow/place.tcl
+5_place_inputs       = $(BUILD_DIR)/4_scan_swap.odb $(PADDING_LIST) $(FUNC_SDC) $(SHIFT_SDC)
+5_place_vars         = PLACE_DENSITY PLACE_REGION_TYPE SCAN_TIE_CELL MACRO_HALO WEST_MODULES HUB_MODULES QUEUE_UNITS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS PADDING_SITES TAP_CELL DONT_USE_CELLS
+
+define pnr_stage
+$(call stamp,$(1)): FORCE | $($(1)_inputs)
+	$$(call write_stamp,flow/common.tcl $($(1)_script) $($(1)_inputs),$($(1)_vars))
+
+$(BUILD_DIR)/$(1).odb: $(call stamp,$(1))
+	$$(call run_pnr,$(1),$($(1)_script))
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# The padding list is made from the Liberty files at every build.
+$(call stamp,padding): FORCE
+	$(call write_stamp,flow/padding.py,SLOW_LIB_FILES PADDING_MIN_PINS)
+
+$(PADDING_LIST): $(call stamp,padding)
+	@python3 flow/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ \
+	  $(filter-out %$(MACRO_MASTER).lib,$(SLOW_LIB_FILES))
+
+floorplan: $(BUILD_DIR)/3_2_tracks.odb
+place: $(BUILD_DIR)/5_place.odb
+	@python3 scripts/cell_counts.py $(BUILD_DIR)/5_place.v | tee $(BUILD_DIR)/5_place.cell_counts.rpt
+flow: place picture
+
+# PICTURE
+picture: $(BUILD_DIR)/5_place.png
+
+$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb scripts/picture.tcl
+	$(call run_picture,$(BUILD_DIR)/5_place.def,$@)
+
+# CHECKS
+# The floorplan check holds the floorplan and the placed design to the targets.
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_1_floorplan.def $(CHECK_FLOORPLAN)
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/5_place.def $(CHECK_FLOORPLAN)
+
+# A copy of the placed DEF with the SRAM of bank 0 turned to R0 must fail it.
+check-floorplan-fails: $(BUILD_DIR)/5_place.odb
+	@mkdir -p $(BUILD_DIR)/broken
+	@sed -E '/^ *- g_bank..0...u_bank.u_sram.u_macro /s/\) FN /) N /' $(BUILD_DIR)/5_place.def \
+	  > $(BUILD_DIR)/broken/5_place.def
+	@! cmp -s $(BUILD_DIR)/5_place.def $(BUILD_DIR)/broken/5_place.def || { echo "broken copy unchanged"; exit 1; }
+	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/broken/5_place.def $(CHECK_FLOORPLAN) \
+	  > $(BUILD_DIR)/broken/check.log 2>&1; then \
+	  echo "check-floorplan passed a design with a turned SRAM"; exit 1; \
+	else \
+	  grep MISS $(BUILD_DIR)/broken/check.log; echo "check-floorplan fails on the broken copy, as it must"; \
+	fi
+
+ci-flow: place check-floorplan
+
+# EQUIVALENCE
+# The last netlist of the flow, after placement, against the RTL.
+eqcheck: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/1_synth.v
+	$(call run_eqcheck,$(BUILD_DIR)/5_place.v)
+
+# EARLY SIGN-OFF
+early: $(BUILD_DIR)/5_place.odb
+	@test -f signoff/$(DESIGN_NAME).toml || { echo "signoff/$(DESIGN_NAME).toml is missing"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/stamps

@@ -1,0 +1,96 @@
+# DESIGN
+export DESIGN_NAME     = marimba_stc
+export FUNC_SDC        = constraints/marimba_stc_func.sdc
+export SHIFT_SDC       = constraints/marimba_stc_shift.sdc
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+# The first threshold gives the flops and the clock buffers.
+export VT_LIST         = LVT SLVT
+VT_TAG_LVT             = L
+VT_TAG_RVT             = R
+VT_TAG_SLVT            = SL
+export MACRO_MASTER    = fakeram7_2048x39
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+export MACRO_LEFS      = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+corner_libs            = $(foreach vt,$(VT_LIST),\
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+# The SRAM has a typical view only, and it is read last so that the cells set the units.
+export SLOW_LIB_FILES  = $(strip $(call corner_libs,SS)) $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
+export FAST_LIB_FILES  = $(strip $(call corner_libs,FF)) $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, the weak x1p and xp cells crowd the pins, and the
+# flow swaps only rising-edge DFFHQN flops, so every other sequential cell is barred.
+export DONT_USE_CELLS  = DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICGx*DC_* \
+                         *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_EFFORT    = medium
+export SLVT_MAX_SHARE  = 32
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export OUTLINE_RATIO   = 12
+export CORE_ROWS       = 618
+# 2.16 um is a whole number of rows and of M4 pitches, so the rows and the
+# SRAM pins both stay on the platform's tracks.
+export CORE_MARGIN     = 2.16
+export PLACE_SITE      = asap7sc7p5t
+
+# MACROS
+export MACRO_HALO      = 1.08
+export HUB_MODULES     = u_ingress u_response u_spill u_errlog
+export WEST_MODULES    = u_regs u_core_reset_sync u_reg_reset_sync
+export QUEUE_UNITS     = u_queue
+export REGION_MIN_WIDTH = 10.8
+
+# PINS
+export PIN_ORDER_FILE  = flow/pin_order.cfg
+export PIN_LAYER_EDGE  = M5
+export PIN_LAYER_WEST  = M4
+
+# RESERVED TRACKS
+export RESERVED_LAYERS = M6 M7
+export RESERVED_EVERY  = 4
+export RESERVED_FIRST  = 2
+
+# PADDING
+export PADDING_MIN_PINS = 5
+export PADDING_SITES   = 1
+
+# TAPS
+export TAP_CELL        = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE    = 25
+export TAP_LIMIT       = 30
+
+# POWER GRID
+# The M9 pitch and first strap are whole multiples of the reserved track pitch
+# (0.256 um), which keeps every M9 strap centred between two reserved M7 tracks.
+export PDN_M8_WIDTH    = 0.288
+export PDN_M8_ROWS     = 40
+export PDN_M9_WIDTH    = 1.6
+export PDN_M9_PITCH    = 10.24
+export PDN_M9_FIRST    = 2.56
+export PDN_PIN_LAYER   = M9
+
+# SCAN
+# The first stage of a synchronizer stays plain: a chain must not end on it.
+export SCAN_FLOP_FROM  = DFFHQN
+export SCAN_FLOP_TO    = SDFH
+export SCAN_ENABLE     = scan_en
+export SCAN_PLAIN      = u_core_reset_sync.* u_reg_reset_sync.* *.sync_q1*
+export SCAN_TIE_CELL   = TIELOx1_ASAP7_75t_L
+export SCAN_TIE_PIN    = L
+export SCAN_TIE_GROUP  = 32
+
+# PLACEMENT
+export SIGNAL_LAYERS   = M2-M7
+export CLOCK_LAYERS    = M5-M6
+export POWER_LAYERS    = M8 M9
+export PLACE_DENSITY   = 0.55
+export PLACE_REGION_TYPE = INCLUSIVE
+export PLACE_DONT_USE  = SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
