@@ -43,6 +43,7 @@ package stc_model_pkg;
     int index;
     longint accept_edge;
     bit bounded;                       // the interface bounds its latency
+    bit idle_read;                     // its bank was idle when it was accepted
     int serial;
   } response_t;
 
@@ -78,15 +79,6 @@ package stc_model_pkg;
     return slot;
   endfunction
 
-  function automatic string slot_text(slot_t slot);
-    string names [4] = '{"idle", "U", "R", "RC"};
-    if (slot.opcode == OP_IDLE)
-      return "idle";
-    if (slot.opcode == OP_UPDATE)
-      return $sformatf("U(%0d,+%0d,t%0d)", slot.index, slot.increment, slot.tag);
-    return $sformatf("%s(%0d,t%0d)", names[slot.opcode], slot.index, slot.tag);
-  endfunction
-
   function automatic string response_text(bit [43:0] data);
     return $sformatf("{perr %0d rc %0d tag %0d packets %0d bytes %0d}",
                      data[43], data[42], data[41:38], data[37:24], data[23:0]);
@@ -118,13 +110,6 @@ package stc_model_pkg;
     bit first_closed;
     int first_candidates [$];
     bit [13:0] inject_register;
-
-    // STATISTICS
-    longint updates;
-    longint reads;
-    longint read_clears;
-    longint records;
-    longint errors_logged;
 
     function new();
       reset_core();
@@ -190,14 +175,22 @@ package stc_model_pkg;
       return total;
     endfunction
 
-    function int bank_spills(int bank);
-      return spills[bank].size();
-    endfunction
-
     function void spoil_latency();
       for (int b = 0; b < BANKS; b++)
-        foreach (responses[b][i])
+        for (int i = 0; i < responses[b].size(); i++)
           responses[b][i].bounded = 1'b0;
+    endfunction
+
+    // A read into an idle bank reaches the response unit no later than any
+    // response accepted after it, so it must leave first.
+    function bit idle_read_waiting(longint before_edge, output int index);
+      for (int b = 0; b < BANKS; b++)
+        for (int i = 0; i < responses[b].size(); i++)
+          if (responses[b][i].idle_read && responses[b][i].accept_edge < before_edge) begin
+            index = responses[b][i].index;
+            return 1'b1;
+          end
+      return 1'b0;
     endfunction
 
     function void peek(int index, output int packet_count, output int byte_count);
@@ -212,14 +205,13 @@ package stc_model_pkg;
         if (err_low < ERR_COUNT_MAX)
           err_low++;
         first_required = 1'b1;
-        errors_logged++;
       end
       if (!first_closed)
         first_candidates.push_back(index);
     endfunction
 
     // ONE OPERATION
-    protected function void apply(slot_t slot, word_source_t source, bit bounded, longint at_edge);
+    protected function void apply(slot_t slot, word_source_t source, bit bounded, bit idle, longint at_edge);
       int index = slot.index;
       int bank = bank_of(slot.index);
       bit takes_injection;
@@ -243,7 +235,6 @@ package stc_model_pkg;
         packets[index] = packets[index] + 14'd1;
         bytes[index] = bytes[index] + 24'(slot.increment);
         bad_parity[index] = takes_injection;
-        updates++;
         if (packet_carry || byte_carry) begin
           spill_t record;
           record.data = {packet_carry, byte_carry, slot.index};
@@ -251,7 +242,6 @@ package stc_model_pkg;
           record.accept_edge = at_edge;
           record.serial = serial++;
           spills[bank].push_back(record);
-          records++;
         end
       end else begin
         response_t response;
@@ -261,15 +251,13 @@ package stc_model_pkg;
         response.index = index;
         response.accept_edge = at_edge;
         response.bounded = bounded;
+        response.idle_read = idle;
         response.serial = serial++;
         responses[bank].push_back(response);
         if (slot.opcode == OP_READ_CLEAR) begin
           packets[index] = '0;
           bytes[index] = '0;
           bad_parity[index] = takes_injection;
-          read_clears++;
-        end else begin
-          reads++;
         end
       end
       last_index[bank] = index;
@@ -299,7 +287,7 @@ package stc_model_pkg;
         else
           source = WORD_UNKNOWN;
         bounded = latency_ok && idle_now[bank] && outstanding_responses() == 0;
-        apply(slots[s], source, bounded, at_edge);
+        apply(slots[s], source, bounded, idle_now[bank], at_edge);
         idle_now[bank] = 1'b0;
       end
     endfunction
