@@ -39,7 +39,7 @@ Sizes
 =====================  =====  ==================================================
 parameter              value  reason
 =====================  =====  ==================================================
-``QUEUE_DEPTH``        12     bank command queue, see Sizing
+``QUEUE_DEPTH``        14     bank command queue, see Sizing
 ``RESP_DEPTH``         4      response queue of a bank, covers the credit loop
 ``SPILL_DEPTH``        4      spill queue of a bank, covers the local stop
 ``SPILL_HUB_DEPTH``    4      hub spill FIFO
@@ -280,4 +280,19 @@ Sizing
 The queue depth sets most of the area. A queueing estimate gives 2.0 updates
 a cycle at 12 entries, 1.985 to 2.0 at 10 and 1.78 to 1.99 at 8. The depth is
 chosen from the placed cell count, nearest 48,000 placed instances, and no
-lower than the depth at which the workload run reaches 2.0.
+lower than the depth at which the workload run reaches 2.0. We count placed
+instances without taps, as the sign-off's placement figure does, because the
+tap count follows the row pieces beside the macros and not the logic.
+
+We placed the design at three depths with the same flow (runs/ gives the
+record). Each entry of the eight queues costs about 1,300 placed cells.
+
+=====  ================  ==============  ====================  ================
+depth  synthesis cells   placed cells    placed func slack     workload figure
+=====  ================  ==============  ====================  ================
+12     32,326            45,242          +73.5 ps              2.000
+14     34,656            47,858          +55.5 ps              2.000
+16     37,032            50,360          -138.6 ps             not run
+=====  ================  ==============  ====================  ================
+
+Depth 14 comes nearest 48,000 and sustains 2.0, so ``QUEUE_DEPTH`` is 14.
