@@ -137,3 +137,22 @@ early: $(BUILD_DIR)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/stamps
+
+# MODELS
+# Outside CI. The model checker comes from the distribution.
+.PHONY: model
+model:
+	@command -v rumur >/dev/null 2>&1 || { apt-get update -q && apt-get install -y -q rumur; }
+	$(MAKE) -C model/murphi
+
+# FUNCTION
+.PHONY: function
+function:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/ci/function
+
+# LANDING CHECKS
+CI_STEPS = function ci-flow check-floorplan-fails eqcheck early
+
+.PHONY: ci
+ci:
+	@THREADS=$(THREADS) bash scripts/ci.sh $(CI_STEPS)
