@@ -62,3 +62,21 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - not run
      - not run
      - core 61,226
+   * - pin_access turned (record: pin_access)
+     - tree at d08c877, netlist of depth 12
+     - detailed route of SRAM pin nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,600 markers, 736 M4 shorts, 0 of 736 pins with access
+     - die 858.6 by 71.55 um
+   * - pin_access upright (record: pin_access)
+     - tree at d08c877, placed depth 12
+     - detailed route of SRAM pin nets
+     - not timed
+     - not timed
+     - not timed
+     - 1,416 tracks over the 25%-adjusted capacity, 1,329 on M6
+     - 0 on SRAM pin nets, 736 of 736 pins with access
+     - core 61,226
