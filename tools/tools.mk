@@ -54,7 +54,7 @@ EQCHECK_DIR  = $(BUILD_DIR)/eqcheck
 EQCHECK_LIBS = $(SLOW_LIB_FILES)
 
 # $(1) is the netlist to prove.
-define run_eqcheck
+define run_equivalence
 	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	@echo "[flow] eqcheck $(1)"
 	@$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
