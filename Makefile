@@ -4,13 +4,15 @@ export BUILD_DIR ?= build/flow
 
 include flow/settings.mk
 include tools/tools.mk
+include flow/backend.mk
+include checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 export NETLIST ?= $(BUILD_DIR)/1_synth.v
 export PADDING_LIST = $(BUILD_DIR)/padding_masters.txt
 
-.PHONY: all flow synth floorplan place picture ci-flow eqcheck early \
+.PHONY: all flow synth floorplan place picture ci-flow equivalence early \
         check-floorplan check-floorplan-fails clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -127,8 +129,8 @@ ci-flow: place check-floorplan
 
 # EQUIVALENCE
 # The last netlist of the flow, after placement, against the RTL.
-eqcheck: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/1_synth.v
-	$(call run_eqcheck,$(BUILD_DIR)/5_place.v)
+equivalence: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/1_synth.v
+	$(call run_equivalence,$(BUILD_DIR)/5_place.v)
 
 # EARLY SIGN-OFF
 early: $(BUILD_DIR)/5_place.odb
@@ -151,7 +153,7 @@ function:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/ci/function
 
 # LANDING CHECKS
-CI_STEPS = function ci-flow check-floorplan-fails eqcheck early
+CI_STEPS = function ci-flow check-floorplan-fails equivalence early
 
 .PHONY: ci
 ci:
