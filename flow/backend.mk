@@ -1,0 +1,175 @@
+BUILD_DIR  ?= build/flow
+THREADS    ?= 8
+PYTHON_EXE ?= python3
+
+include tools/backend.mk
+
+ifneq ($(filter-out 1 2 3 4 5 6 7 8,$(THREADS)),)
+$(error THREADS is $(THREADS): the back end runs on 8 threads at most)
+endif
+
+.PHONY: stitch cts route eco final gds views
+
+# SCAN STITCHING
+export SCAN_CHAINS       = 9
+export SCAN_STRIP_HEIGHT = 10
+export SCAN_PORT_BUFFER  = BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the trunks run. The tree is built
+# to 40 ps so that the SRAM pins and routing stay within the 80 ps limit.
+export MACRO_CLOCK_PIN      = clk
+export CLOCK_RC_LAYER       = M5
+export CTS_MAX_SKEW         = 40
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+export CTS_SRAM_BUFFER      = BUFx12_ASAP7_75t_L
+export CTS_SRAM_SPACINGS    = 40 60 80 110 150
+export CTS_SRAM_TOLERANCE   = 25
+export CTS_SRAM_FINALISTS   = 4
+export CTS_GATE_CLOCK_PIN   = CLK
+export CTS_GATE_OUTPUT_PIN  = GCLK
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CLOCK_SKEW_LIMIT     = 80
+
+# TIMING REPAIR
+# Margins in ps, and in percent of the limits for slew and load. The delay
+# cells are freed for hold repair alone.
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 10
+export ECO_HOLD_MARGIN         = 5
+export HOLD_MAX_BUFFER_PERCENT = 30
+export HOLD_DELAY_CELLS        = */HB*xp67_ASAP7_75t_L
+export REPAIR_SLEW_MARGIN      = 20
+export REPAIR_CAP_MARGIN       = 10
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_WNS_LIMIT        = 50
+export DROUTE_END_ITER        = 64
+export DROUTE_TIME_LIMIT      = 5400
+export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# FILL
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)) FILLER_ASAP7_75t_$(VT_TAG_$(vt)))
+
+# TIME-OUTS
+STITCH_TIMEOUT ?= 1800
+CTS_TIMEOUT    ?= 5400
+ROUTE_TIMEOUT  ?= 9000
+ECO_TIMEOUT    ?= 7200
+FINAL_TIMEOUT  ?= 3600
+VIEW_TIMEOUT   ?= 3600
+
+# STAGES
+# Each stage reads the checkpoint of the one before and reruns only when the
+# content of an input or the value of a setting changes.
+BACKEND_STAGES = 6_stitch 7_cts 8_route 9_eco 10_fill 10_final
+
+6_stitch_script  = flow/stitch.tcl
+6_stitch_inputs  = $(BUILD_DIR)/5_place.odb $(PADDING_LIST) $(FUNC_SDC)
+6_stitch_vars    = SCAN_CHAINS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SCAN_FLOP_TO SCAN_ENABLE DONT_USE_CELLS PLACE_DONT_USE \
+                   REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+6_stitch_timeout = $(STITCH_TIMEOUT)
+
+7_cts_script     = flow/cts.tcl
+7_cts_inputs     = $(BUILD_DIR)/6_stitch.odb $(FUNC_SDC) $(SHIFT_SDC)
+7_cts_vars       = MACRO_CLOCK_PIN CLOCK_RC_LAYER CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_SPACINGS \
+                   CTS_SRAM_TOLERANCE CTS_SRAM_FINALISTS CTS_GATE_CLOCK_PIN CTS_GATE_OUTPUT_PIN \
+                   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_SKEW_LIMIT SETUP_SLACK_MARGIN \
+                   HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS FAST_LIB_FILES \
+                   DONT_USE_CELLS PLACE_DONT_USE REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+7_cts_timeout    = $(CTS_TIMEOUT)
+
+8_route_script   = flow/route.tcl
+8_route_inputs   = $(BUILD_DIR)/7_cts.odb $(FUNC_SDC) $(SHIFT_SDC)
+8_route_vars     = ROUTE_LAYER_ADJUSTMENT ROUTE_WNS_LIMIT DROUTE_END_ITER DROUTE_TIME_LIMIT \
+                   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS \
+                   REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+8_route_timeout  = $(ROUTE_TIMEOUT)
+
+9_eco_script     = flow/eco.tcl
+9_eco_inputs     = $(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC)
+9_eco_vars       = ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS DROUTE_END_ITER DROUTE_TIME_LIMIT \
+                   REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+9_eco_timeout    = $(ECO_TIMEOUT)
+
+10_fill_script   = flow/fill.tcl
+10_fill_inputs   = $(BUILD_DIR)/9_eco.odb
+10_fill_vars     = FILL_CELLS
+10_fill_timeout  = $(FINAL_TIMEOUT)
+
+10_final_script  = flow/final.tcl
+10_final_inputs  = $(BUILD_DIR)/10_fill.odb $(BUILD_DIR)/scan_chains.json $(FUNC_SDC) $(SHIFT_SDC)
+10_final_vars    = FILL_CELLS TAP_CELL
+10_final_timeout = $(FINAL_TIMEOUT)
+
+define backend_stage
+$(BUILD_DIR)/stamps/$(1).sha: FORCE | $($(1)_inputs)
+	$$(call write_stamp,flow/common.tcl flow/backend.tcl $($(1)_script) $($(1)_inputs),$($(1)_vars))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/stamps/$(1).sha
+	$$(call run_backend,$(1),$($(1)_script),$($(1)_timeout))
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# The chain description is written with the stitched database.
+$(BUILD_DIR)/scan_chains.json: $(BUILD_DIR)/6_stitch.odb
+
+stitch: $(BUILD_DIR)/6_stitch.odb
+cts: $(BUILD_DIR)/7_cts.odb
+route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
+final: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.png
+
+$(BUILD_DIR)/10_final.png: $(BUILD_DIR)/10_final.odb scripts/picture.tcl
+	$(call run_picture,$(BUILD_DIR)/10_final.def,$@)
+
+# GDS
+# The SRAM has no layout in the kit and goes in as its LEF abstract.
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+gds: $(BUILD_DIR)/10_final.gds
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb scripts/gds_merge.py
+	@echo "[flow] gds"
+	@timeout 1800 $(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD_DIR)/10_final.def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --black-box $(MACRO_MASTER) --out $@ \
+	  > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }
+
+# VIEWS
+# LEF, Liberty at each corner, netlist, SPEF at each corner and SDC.
+export VIEW_DIR        = $(BUILD_DIR)/views
+export VIEW_SDC        = $(VIEW_DIR)/$(DESIGN_NAME).model.sdc
+export VIEW_LEF_CORNER = TT
+export RCX_RULES
+VIEW_CORNERS           = SS TT FF
+view_libs              = $(strip $(call corner_libs,$(1))) $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEW_DIR)/$(DESIGN_NAME).lef \
+       $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).sdc $(VIEW_DIR)/$(DESIGN_NAME).shift.sdc
+
+# The model is written from a copy of the SDC without set_driving_cell, which
+# would count the input driver into every arc.
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/10_final.odb $(VIEW_SDC) flow/views.tcl
+	$(call run_view,$*,$(call view_libs,$*))
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/$(DESIGN_NAME)_$(VIEW_LEF_CORNER).lib
+
+$(VIEW_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/10_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/10_final.v $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
