@@ -45,8 +45,10 @@ export REPAIR_SLEW_MARGIN      = 20
 export REPAIR_CAP_MARGIN       = 10
 
 # ROUTING
+# Setup on global routes read 100 ps worse than after extraction in the
+# first routed runs, so detailed routing starts within that much of timing.
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-export ROUTE_WNS_LIMIT        = 50
+export ROUTE_WNS_LIMIT        = 100
 export DROUTE_END_ITER        = 64
 export DROUTE_TIME_LIMIT      = 5400
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -68,7 +70,7 @@ VIEW_TIMEOUT   ?= 3600
 BACKEND_STAGES = 6_stitch 7_cts 8_route 9_eco 10_fill 10_final
 
 6_stitch_script  = flow/stitch.tcl
-6_stitch_inputs  = $(BUILD_DIR)/5_place.odb $(PADDING_LIST) $(FUNC_SDC)
+6_stitch_inputs  = $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/padding_masters.txt $(FUNC_SDC)
 6_stitch_vars    = SCAN_CHAINS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SCAN_FLOP_TO SCAN_ENABLE DONT_USE_CELLS PLACE_DONT_USE \
                    REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
 6_stitch_timeout = $(STITCH_TIMEOUT)

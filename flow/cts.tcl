@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far from their flops. Their clock pins are taken off before the tree and
-# hung on a leaf of the register tree of their own bank after it.
+# hung on the register tree after it.
 set sram_nets {}
 foreach inst [macro_instances] {
   set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
@@ -279,7 +279,6 @@ foreach entry $sram_nets {
   puts [format "%-40s on %s by %d cells%s, %.1f ps at the slow corner" [$inst getName] [$tap getName] \
     $count [expr {$copy_of eq "" ? "" : " through a copy of its gate"}] $arrival]
 }
-estimate_parasitics -placement
 
 restrict_trunks
 estimate_parasitics -placement
