@@ -80,3 +80,12 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 1,416 tracks over the 25%-adjusted capacity, 1,329 on M6
      - 0 on SRAM pin nets, 736 of 736 pins with access
      - core 61,226
+   * - trial_final_d12 (back end, working tree of 571b9f5)
+     - placement of depth 12
+     - final, GDS, views
+     - 0 in all four scenes; sign-off slack +64.4
+     - 0
+     - +8.4 (sign-off)
+     - 1,232 tracks over the 0.25-adjusted capacity, no overflow error
+     - 19,981 router markers, all on supply nets
+     - 40,080 cells, 54% of the core
