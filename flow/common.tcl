@@ -56,6 +56,13 @@ proc reserved_tracks {layer_name} {
   return $reserved
 }
 
+# Least distance from a reserved track's centre line to a shape of the given
+# width. Metal wider than a wire needs the wide spacing of the layer's table.
+proc reserved_keepout {layer width} {
+  set wider [expr {max($width, [$layer getWidth])}]
+  return [expr {[$layer getWidth] / 2 + [$layer findV55Spacing $wider 0]}]
+}
+
 # Constraints are read in strict form: an object query of the SDC that
 # matches nothing stops the run, where OpenROAD would only warn.
 proc read_constraints {mode file} {

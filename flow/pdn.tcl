@@ -96,34 +96,27 @@ proc level {layer} {
   return [$layer getRoutingLevel]
 }
 
-proc keepout_bands {layer_name} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set keepout [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-  set bands {}
-  foreach track [reserved_tracks $layer_name] {
-    lappend bands [list [expr {$track - $keepout}] [expr {$track + $keepout}]]
-  }
-  return $bands
-}
-set bands(M6) [keepout_bands M6]
-set bands(M7) [keepout_bands M7]
+set reserved(M6) [reserved_tracks M6]
+set reserved(M7) [reserved_tracks M7]
 
 # The coordinate across the layer's direction: y on M6, x on M7.
 proc on_reserved {shapes layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
   foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    if {$layer ne $layer_name} {
+    lassign $shape name x0 y0 x1 y1
+    if {$name ne $layer_name} {
       continue
     }
-    if {$layer eq "M6"} {
+    if {$layer_name eq "M6"} {
       set low $y0
       set high $y1
     } else {
       set low $x0
       set high $x1
     }
-    foreach band $::bands($layer) {
-      if {$low < [lindex $band 1] && $high > [lindex $band 0]} {
+    set keepout [reserved_keepout $layer [expr {min($x1 - $x0, $y1 - $y0)}]]
+    foreach track $::reserved($layer_name) {
+      if {$low < $track + $keepout && $high > $track - $keepout} {
         return 1
       }
     }
@@ -357,11 +350,24 @@ foreach net_name {VDD VSS} other {VSS VDD} {
       if {!$found} {
         error "no free place for the via stack of $net_name at [microns [lindex $xy 0]] [microns [lindex $xy 1]]"
       }
+      # The layer allows rectangles only, so the jog covers the metal of both
+      # vias on it.
+      set jog_box {}
+      foreach shape [concat [via_shapes $lowest] [stack_shapes $upper 0 $dy]] {
+        lassign $shape name x0 y0 x1 y1
+        if {$name ne [$jog_layer getName]} {
+          continue
+        }
+        if {$jog_box eq {}} {
+          set jog_box [list $x0 $y0 $x1 $y1]
+        } else {
+          lassign $jog_box bx0 by0 bx1 by1
+          set jog_box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] \
+            [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+        }
+      }
       move_stack $swire $upper $upper_patches 0 $dy
-      lassign $xy x y
-      set half [expr {[$jog_layer getWidth] / 2}]
-      odb::dbSBox_create $swire $jog_layer [expr {$x - $half}] [expr {min($y, $y + $dy)}] \
-        [expr {$x + $half}] [expr {max($y, $y + $dy)}] STRIPE
+      odb::dbSBox_create $swire $jog_layer {*}$jog_box STRIPE
       incr jogged
     }
   }

@@ -30,12 +30,12 @@ foreach layer_name $::env(RESERVED_LAYERS) {
 }
 
 # CLEARANCE OF THE GRID
-# No supply metal may come within a wire and a spacing of a reserved track's
-# centre line, so that a chip wire on the track meets no spacing fault.
+# No supply metal may come within half a wire and the spacing that its own
+# width needs of a reserved track's centre line, so that a chip wire on the
+# track meets no spacing fault.
 set faults 0
 foreach layer_name $::env(RESERVED_LAYERS) {
   set layer [$tech findLayer $layer_name]
-  set keepout [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set tracks [reserved_tracks $layer_name]
   set first [lindex $tracks 0]
@@ -71,6 +71,8 @@ foreach layer_name $::env(RESERVED_LAYERS) {
             set low $x0
             set high $x1
           }
+          set keepout [reserved_keepout $layer [expr {min($x1 - $x0, $y1 - $y0)}]]
+
           # nearest reserved track to the shape
           set index [expr {round((($low + $high) / 2.0 - $first) / $pitch)}]
           foreach track [list [expr {$first + ($index - 1) * $pitch}] [expr {$first + $index * $pitch}] \
