@@ -189,6 +189,14 @@ proc check_supply_pins {} {
 # the nearest register it is wired to, in a breadth-first walk over nets of
 # low fanout. Cells that the walk misses belong to the hub.
 proc region_of_name {name} {
+  # Each pair's reset register stands in that pair's channel and the hub's in
+  # the hub, so that no reset fans out from the west end.
+  if {[regexp "^$::env(PAIR_RESET)\\\[(\[0-9\]+)\\\]" $name -> pair]} {
+    return pair$pair
+  }
+  if {[string match "$::env(HUB_RESET)*" $name]} {
+    return hub
+  }
   if {[regexp {^g_bank\[([0-9]+)\]\.u_bank\.(u_[a-z_]+)} $name -> bank unit]} {
     if {$unit in $::env(QUEUE_UNITS)} {
       return queue

@@ -46,6 +46,8 @@ export MACRO_HALO      = 1.08
 export HUB_MODULES     = u_ingress u_response u_spill u_errlog
 export WEST_MODULES    = u_regs u_core_reset_sync u_reg_reset_sync
 export QUEUE_UNITS     = u_queue
+export PAIR_RESET      = pair_rst_n
+export HUB_RESET       = hub_rst_n
 export REGION_MIN_WIDTH = 10.8
 
 # PINS
