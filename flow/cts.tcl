@@ -33,7 +33,7 @@ foreach port {clk reg_clk} {
     set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
     if {[$iterm isInputSignal] && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
       insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] \
-        -buffer_name ${port}_root -net_name ${port}_root
+        -buffer_name ${port}_root_buffer -net_name ${port}_root
       break
     }
   }
@@ -170,7 +170,7 @@ proc sram_branch {tap pin name spacing gate} {
   set cells {}
   set net $tap
   for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block $master ${name}_$i]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$i]
     place_near $buffer [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]
     [$buffer findITerm A] connect $net
     if {$i > 0} {

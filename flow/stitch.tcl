@@ -430,4 +430,34 @@ foreach k $keys {
 puts $file "  \]\n\}"
 close $file
 
+# PORT BUFFERS HELD
+# Later repair may remove a buffer that it finds in front of a port, which
+# left rst_n on the synchronizer's D pin in the first routed run. Each data
+# input that is read, the scan inputs included, keeps exactly one buffer as
+# its load, and dont_touch holds both.
+set held 0
+set inserted 0
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set load_cell [lindex [get_lib_cells */[[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+  if {[llength $loads] != 1 || ![get_property $load_cell is_buffer]} {
+    insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name [get_full_name $port]_port_buffer
+    set loads [$net getITerms]
+    incr inserted
+  }
+  $net setDoNotTouch 1
+  [[lindex $loads 0] getInst] setDoNotTouch 1
+  incr held
+}
+if {$inserted > 0} {
+  global_connect
+  detailed_placement
+}
+puts "Held the buffers of $held input ports, $inserted of them new"
+
 save_stage 6_stitch

@@ -86,20 +86,16 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# A net that shares its name with an instance, as the tree's buffers and
-# their nets do, is renamed in this session's copy. The SPEF reader takes
-# such a net's nodes for pins of the instance and drops them.
-proc rename_shared_nets {} {
+# The SPEF reader takes the nodes of a net that shares its name with an
+# instance for pins of that instance and drops them, so such a layout stops
+# the check.
+proc check_shared_names {} {
   set block [ord::get_db_block]
-  set renamed 0
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      error "net [$net getName] shares its name with an instance, so its parasitics would be lost"
     }
   }
-  puts "renamed $renamed nets that share a name with an instance"
 }
 
 # PARASITICS
@@ -107,7 +103,7 @@ proc rename_shared_nets {} {
 # every corner reads the same SPEF.
 if {$step eq "extract"} {
   read_def $::env(SKEW_DEF)
-  rename_shared_nets
+  check_shared_names
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(SKEW_RCX_RULES)
   write_spef $::env(SKEW_SPEF)
@@ -120,7 +116,7 @@ foreach lib $::env(SKEW_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(SKEW_DEF)
-rename_shared_nets
+check_shared_names
 read_spef $::env(SKEW_SPEF)
 
 set ::clock_tree_built 1
