@@ -183,3 +183,55 @@ Findings of the models
      - An idle bank is defined to have an empty spill queue and every
        response credit home, which the merge rule needs.
      - Murphi pipeline model (``IDLE_WITHOUT_PORTS`` switch), ``parity``.
+
+Findings of the bench
+---------------------
+
+These came up while the bench was extended to catch the mutants that had
+survived it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A response accepted in slot 1 reaches the response unit in the same
+       cycle as the two responses of a beat accepted exactly four cycles
+       later. The acceptance stamps (a 3-bit cycle count and the slot) then
+       sit half their range apart, the order among the three is circular,
+       and the unit falls back to bank order, so slot 1 of the later beat
+       leaves before its slot 0.
+     - minor
+     - The interface orders responses that reach the unit together only
+       when all of them were accepted within three cycles of one another.
+       Otherwise their order is free, and the tag identifies each response.
+     - ``read_meet`` (slot order of two reads in one beat to idle banks, in
+       every ordered pair of banks).
+   * - 20
+     - The interface did not state how many records of one bank the spill
+       path holds, so a bank that stopped for spill room one record early
+       could not be told apart at the ports.
+     - minor
+     - The interface states nine records (four in the bank's queue, four in
+       the shared queue, one in the output register) and that a read sent
+       right after nine wrapping updates is answered while ``spill_ready``
+       stays low.
+     - ``spill_stall`` (nine wrapping updates and a read in each bank).
+   * - 21
+     - A register read of the error log is requested a few cycles before a
+       core reset. The core takes the snapshot and raises the acknowledge,
+       and the reset clears the acknowledge before the register side samples
+       it. After the reset the core still sees the request and serves it
+       again from the cleared log, while the interface implied that the
+       snapshot taken before the reset is delivered.
+     - minor
+     - The interface states that such a read returns either the log as it
+       stood when the core entered reset or the log after it, always as one
+       snapshot. The bench's model takes either.
+     - ``core_reset``. The committed seed does not meet the case, which
+       occurred at 17 of 300 seeds in a sweep outside CI, all of which pass.

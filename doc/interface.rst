@@ -17,32 +17,32 @@ Ports
 All data ports are synchronous to the rising edge of their clock. Budgets are
 given in the plan.
 
-==============  ====  =====  =========  ============================================
-port            dir   width  clock      function
-==============  ====  =====  =========  ============================================
-``clk``         in    1                 core clock, 1.0 GHz
-``rst_n``       in    1      async      core reset, active low
-``cmd_valid``   in    1      clk        command beat valid
-``cmd_data``    in    68     clk        two command slots, slot 0 in bits 33:0
-``cmd_ready``   out   1      clk        command beat can be taken
-``resp_valid``  out   1      clk        response valid
-``resp_data``   out   44     clk        response
-``resp_ready``  in    1      clk        response can be taken
-``spill_valid`` out   1      clk        spill record valid
-``spill_data``  out   16     clk        spill record
-``spill_ready`` in    1      clk        spill record can be taken
-``reg_clk``     in    1                 register clock, 100 MHz, asynchronous to clk
-``reg_rst_n``   in    1      async      register reset, active low
-``reg_req``     in    1      reg_clk    register request
-``reg_write``   in    1      reg_clk    1 for a write, 0 for a read
-``reg_addr``    in    16     reg_clk    byte address
-``reg_wdata``   in    32     reg_clk    write data
-``reg_ack``     out   1      reg_clk    register acknowledge
-``reg_rdata``   out   32     reg_clk    read data, valid while ``reg_ack`` is high
-``scan_en``     in    1                 scan shift enable, 0 in functional mode
-``scan_in``     in    9      see below  scan chain inputs
-``scan_out``    out   9      see below  scan chain outputs
-==============  ====  =====  =========  ============================================
+===============  ====  =====  =========  ============================================
+port             dir   width  clock      function
+===============  ====  =====  =========  ============================================
+``clk``          in    1                 core clock, 1.0 GHz
+``rst_n``        in    1      async      core reset, active low
+``cmd_valid``    in    1      clk        command beat valid
+``cmd_data``     in    68     clk        two command slots, slot 0 in bits 33:0
+``cmd_ready``    out   1      clk        command beat can be taken
+``resp_valid``   out   1      clk        response valid
+``resp_data``    out   44     clk        response
+``resp_ready``   in    1      clk        response can be taken
+``spill_valid``  out   1      clk        spill record valid
+``spill_data``   out   16     clk        spill record
+``spill_ready``  in    1      clk        spill record can be taken
+``reg_clk``      in    1                 register clock, 100 MHz, asynchronous to clk
+``reg_rst_n``    in    1      async      register reset, active low
+``reg_req``      in    1      reg_clk    register request
+``reg_write``    in    1      reg_clk    1 for a write, 0 for a read
+``reg_addr``     in    16     reg_clk    byte address
+``reg_wdata``    in    32     reg_clk    write data
+``reg_ack``      out   1      reg_clk    register acknowledge
+``reg_rdata``    out   32     reg_clk    read data, valid while ``reg_ack`` is high
+``scan_en``      in    1                 scan shift enable, 0 in functional mode
+``scan_in``      in    9      see below  scan chain inputs
+``scan_out``     out   9      see below  scan chain outputs
+===============  ====  =====  =========  ============================================
 
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``reg_clk``. The scan
 outputs are driven low in the RTL and are connected when the chains are
@@ -74,8 +74,8 @@ accepted and has no effect.
 ``cmd_ready`` is low from reset until the clear sweep ends, which is 2,048 to
 2,064 cycles after ``rst_n`` rises (see Resets). After that it is high unless some
 bank queue has fewer than four free entries once the entries of the beat in
-the ingress register are counted. With uniform random indices at two updates
-every cycle it stays high.
+the ingress register are counted. Each bank queue holds 14 commands. With
+uniform random indices at two updates every cycle it stays high.
 
 Operations
 ----------
@@ -121,9 +121,9 @@ bits       field           meaning
 Responses of one bank leave in acceptance order. Bank 0 holds indices 0 to
 2047, bank 1 the next 2048, and so on. When responses of several banks wait,
 the response unit sends the one that reached it first. Responses that reach
-it in the same cycle leave in acceptance order when they were accepted
-within four cycles of each other. Otherwise their order is free, and the tag
-identifies each response.
+it in the same cycle leave in acceptance order when all of them were
+accepted within three cycles of one another. Otherwise their order is free,
+and the tag identifies each response.
 
 Latency. A read or read-clear into an idle bank, with no earlier response
 waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
@@ -136,6 +136,11 @@ response a cycle. In
 every other case the latency depends on
 the load and is not bounded by this document. The response port sends at
 most one response a cycle, so reads that meet there wait in turn.
+
+A read or read-clear into an idle bank reaches the response unit before any
+response accepted on a later edge, also while ``resp_ready`` is low. Two sent
+in one beat to two idle banks, with no earlier response waiting, reach it in
+the same cycle and leave in slot order.
 
 Spill port
 ----------
@@ -160,6 +165,13 @@ smaller than the field. Records are never lost or repeated, whatever the
 stall on ``spill_ready``. Records of one bank leave in the order of the
 updates that made them. Records of different banks are interleaved
 round-robin.
+
+The spill path holds nine records of one bank: four in the bank's own queue,
+four in the shared queue and one in the output register. If no record waits
+when ``spill_ready`` falls and only one bank makes records, that bank
+completes nine updates that wrap before an update at the head of its queue
+has to wait, so a read or read-clear sent to that bank right after the nine
+is answered while ``spill_ready`` stays low.
 
 For every counter, the wide value is the number of records with that carry
 bit times 2^14 (packets) or 2^24 (bytes), plus the counter's current field.
@@ -294,3 +306,10 @@ Register reset, ``reg_rst_n``. The minimum length is 4 cycles of ``reg_clk``.
 Both resets together behave as each alone. The minimum core reset is longer
 than the snapshot crossing, so a snapshot that is being captured when the core
 reset asserts is captured whole before the core side can change it again.
+
+A read of ``ERR_COUNT`` or ``ERR_FIRST`` that is requested before a core reset
+and acknowledged after it returns either the log as it stood when the core
+entered reset or the log after the reset, and both fields always come from
+one snapshot. Which of the two depends on whether the acknowledge reached the
+register side before the reset cleared it, so a read whose snapshot was taken
+just before the reset is served again from the cleared log.

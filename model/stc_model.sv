@@ -111,6 +111,12 @@ package stc_model_pkg;
     int first_candidates [$];
     bit [13:0] inject_register;
 
+    // The log as it stood when the core last entered reset
+    int unsigned held_low;
+    int unsigned held_high;
+    bit held_first_required;
+    int held_first_candidates [$];
+
     function new();
       reset_core();
       reset_registers();
@@ -127,6 +133,10 @@ package stc_model_pkg;
       flush();
       inject_armed = 1'b0;
       inject_index = '0;
+      held_low = err_low;
+      held_high = err_high;
+      held_first_required = first_required;
+      held_first_candidates = first_candidates;
       clear_log();
     endfunction
 
@@ -181,8 +191,8 @@ package stc_model_pkg;
           responses[b][i].bounded = 1'b0;
     endfunction
 
-    // A read into an idle bank reaches the response unit no later than any
-    // response accepted after it, so it must leave first.
+    // A read into an idle bank reaches the response unit before any response
+    // accepted after it, so it must leave first.
     function bit idle_read_waiting(longint before_edge, output int index);
       for (int b = 0; b < BANKS; b++)
         for (int i = 0; i < responses[b].size(); i++)
@@ -352,8 +362,12 @@ package stc_model_pkg;
         arm_injection(data[13:0]);
     endfunction
 
-    // Check a read of every register but STATUS, whose bits follow the core's timing
-    function bit register_read_ok(bit [15:0] address, bit [31:0] data, output string message);
+    // Check a read of every register but STATUS, whose bits follow the core's timing.
+    // A read of the log raised before a core reset and acknowledged after it may
+    // return the snapshot taken before the reset or one taken after it, because
+    // the ports do not show when the request reached the core.
+    function bit register_read_ok(bit [15:0] address, bit [31:0] data, output string message,
+                                  input bit across_reset = 1'b0);
       message = "";
       if (!is_mapped(address)) begin
         if (data != 0)
@@ -366,33 +380,54 @@ package stc_model_pkg;
           ADDR_INJECT:
             if (data != {18'd0, inject_register})
               message = $sformatf("INJECT read 0x%08h, expected 0x%08h", data, inject_register);
-          ADDR_ERR_COUNT:
-            if (data[31:16] != 0 || data[15:0] < err_low || data[15:0] > err_high)
-              message = $sformatf("ERR_COUNT read 0x%08h, expected a count from %0d to %0d", data, err_low, err_high);
-          ADDR_ERR_FIRST:
-            message = first_message(data);
+          ADDR_ERR_COUNT: begin
+            message = count_message(data, err_low, err_high);
+            if (message != "" && across_reset) begin
+              if (count_message(data, held_low, held_high) == "")
+                message = "";
+              else
+                message = {message, $sformatf(", or from %0d to %0d as the log stood at the core reset",
+                                              held_low, held_high)};
+            end
+          end
+          ADDR_ERR_FIRST: begin
+            message = first_message(data, first_required, first_candidates);
+            if (message != "" && across_reset) begin
+              if (first_message(data, held_first_required, held_first_candidates) == "")
+                message = "";
+              else
+                message = {message, $sformatf(", nor the log as it stood at the core reset (%p)",
+                                              held_first_candidates)};
+            end
+          end
           default: ;
         endcase
       end
       return message == "";
     endfunction
 
-    function string first_message(bit [31:0] data);
+    function string count_message(bit [31:0] data, int unsigned low, int unsigned high);
+      if (data[31:16] != 0 || data[15:0] < low || data[15:0] > high)
+        return $sformatf("ERR_COUNT read 0x%08h, expected a count from %0d to %0d", data, low, high);
+      return "";
+    endfunction
+
+    function string first_message(bit [31:0] data, bit required, int candidates [$]);
       if (data[30:14] != 0)
         return $sformatf("ERR_FIRST read 0x%08h with reserved bits set", data);
       if (!data[31]) begin
-        if (first_required)
+        if (required)
           return $sformatf("ERR_FIRST read 0x%08h without valid, but an error was logged at %0d",
-                           data, first_candidates.size() ? first_candidates[0] : -1);
+                           data, candidates.size() ? candidates[0] : -1);
         if (data != 0)
           return $sformatf("ERR_FIRST read 0x%08h, expected 0 for an empty log", data);
         return "";
       end
-      foreach (first_candidates[i])
-        if (first_candidates[i] == int'(data[13:0]))
+      foreach (candidates[i])
+        if (candidates[i] == int'(data[13:0]))
           return "";
       return $sformatf("ERR_FIRST read index %0d, which is not an error that can be first (%p)",
-                       data[13:0], first_candidates);
+                       data[13:0], candidates);
     endfunction
 
   endclass
