@@ -254,6 +254,8 @@ rows and carries only the power grid and the reserved tracks.
   pipelines of both banks.
 - From west to east: the register block and reset synchronizers, banks 0
   and 1, banks 2 and 3, the hub, banks 4 and 5, banks 6 and 7.
+- The reset register of each bank pair stands in that pair's channel, and
+  the hub's in the hub.
 - The link layer pins are on the north edge above the hub, the spill pins on
   the south edge below it, on M5. The register port, clocks, resets and scan
   pins are on the west edge, on M4. No pin lies on a reserved track.
@@ -273,6 +275,17 @@ buffer tree.
 Power straps are on M8 and M9 only, joined to the M1 and M2 rails and to the
 SRAMs' M4 supply pins. The supply pins are on M9. Static drop is within 2.5%
 on each rail, with each SRAM counted at 3 mW.
+
+The M9 straps run north to south over the whole die on a 10.24 um pitch for
+each net, and the chip's straps on the same pitch join them at the north and
+south edges. Sign-off therefore feeds each strap at both of its ends. Every
+rail has a one-cut stack up to each M9 strap of its net that crosses it. The
+M8 straps, 0.12 um wide every 40 rows for each net, lie between two rails and
+only tie the M9 straps together, because a rail under an M8 strap gets no
+stack to M9. The
+via stacks keep their metal clear of the reserved tracks by the spacing that
+its width needs (72 nm on M6 and M7 for metal wider than a wire), and a
+stack that would meet a reserved M6 track is jogged above its lowest via.
 
 Sizing
 ------

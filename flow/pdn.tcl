@@ -13,16 +13,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP POSITIONS
-# Offsets place the centre line of a strap. M8 runs along the rails, so a wide
-# M8 strap would cover rails of both nets and cut the via stacks of one. Each
-# M8 strap is narrow and centred on a rail of its own net: the first row
-# stands in R0, so the rails at even row boundaries are VSS and those at odd
-# ones VDD.
+# Offsets place the centre line of a strap. M8 runs along the rails, and a
+# rail under an M8 strap gets no stack up to M9. With the straps centred on
+# rails, every 40th rail hung on one stack over the whole core and dropped
+# 70 mV, so each M8 strap now lies between two rails, narrow enough that the
+# M8 metal of the rails' stacks keeps its spacing. M8 only ties the M9 straps
+# together.
 set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
 set m8_width $::env(PDN_M8_WIDTH)
 set m8_pitch [expr {$::env(PDN_M8_ROWS) * $row_height}]
-set vss_m8_offset [expr {$::env(PDN_M8_ROWS) / 4 * 2 * $row_height}]
-set vdd_m8_offset $row_height
+set vdd_m8_offset [expr {1.5 * $row_height}]
+set vss_m8_offset [expr {($::env(PDN_M8_ROWS) / 2 + 0.5) * $row_height}]
 
 # M9 crosses every rail. Its straps are centred between two reserved M7
 # tracks, and the via stacks under them are one cut wide with metal of least
@@ -47,8 +48,6 @@ foreach net {VDD VSS} offset [list $vdd_m9_offset $vss_m9_offset] {
     -extend_to_boundary -allow_out_of_core
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -cut_pitch {0.34 0.08} \
-  -min_width_layers {M3 M4 M5 M6 M7}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch {0.34 0.08} \
   -min_width_layers {M3 M4 M5 M6 M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -66,14 +65,14 @@ pdngen -dont_add_pins -failed_via_report $build_dir/3_1_pdn.sram_vias.rpt
 
 # STACKS OFF THE RESERVED TRACKS
 # Most stacks sit at the centres of the M9 straps, between reserved M7 tracks,
-# but pdngen puts the M2 to M8 stacks of the rails under an M8 strap anywhere
-# along it, and the stacks of an SRAM pin that a strap only partly covers at
-# the centre of the overlap: these slide along their rail or pin to the
-# nearest gap between reserved M7 tracks. The rails (0.27 um) and the reserved M6 tracks
+# but pdngen puts the stacks of an SRAM pin that a strap only partly covers at
+# the centre of the overlap: these slide along their pin to the nearest gap
+# between reserved M7 tracks. The rails (0.27 um) and the reserved M6 tracks
 # (0.256 um) drift against each other, so about half of the rails meet a
 # reserved M6 track. Where the M6 metal of a stack falls on one, the part of
-# the stack above its lowest via moves up or down, and a short wire on the
-# top layer of that via joins the two parts.
+# the stack above its lowest via moves up or down, by up to a little more
+# than one reserved pitch so that a free place is always in reach, and a
+# short wire on the top layer of that via joins the two parts.
 proc via_definition {sbox} {
   set via [$sbox getBlockVia]
   if {$via eq "NULL"} {
@@ -178,7 +177,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set m8_straps [dict create VDD [dict get $anchors "VDD M8"] VSS [dict get $anchors "VSS M8"]]
+set m8_straps [concat [dict get $anchors "VDD M8"] [dict get $anchors "VSS M8"]]
 
 # The metal of a via on one layer lies within some shape of its net there.
 proc anchored {shapes net_name layer_name} {
@@ -213,26 +212,6 @@ proc clear_of_straps {shapes straps spacing} {
       if {$x0 < $sx1 + $spacing && $x1 > $sx0 - $spacing && $y0 < $sy1 + $spacing && $y1 > $sy0 - $spacing} {
         return 0
       }
-    }
-  }
-  return 1
-}
-
-proc inside_straps {shapes straps} {
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    if {$layer ne "M8"} {
-      continue
-    }
-    set inside 0
-    foreach strap $straps {
-      lassign $strap sx0 sy0 sx1 sy1
-      if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      return 0
     }
   }
   return 1
@@ -274,10 +253,6 @@ proc collect_stacks {swire} {
   return $result
 }
 
-proc ends_on_m8 {top} {
-  return [expr {[[[via_definition $top] getTopLayer] getName] eq "M8"}]
-}
-
 set step [dbu 0.004]
 
 # Slide along the rail or pin and the strap, staying on both.
@@ -313,7 +288,7 @@ foreach net_name {VDD VSS} {
 
 # Jog above the lowest via.
 set jogged 0
-foreach net_name {VDD VSS} other {VSS VDD} {
+foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     dict for {xy stack} [collect_stacks $swire] {
       lassign $stack vias stack_patches lowest top
@@ -329,18 +304,16 @@ foreach net_name {VDD VSS} other {VSS VDD} {
         }
       }
       set found 0
-      for {set distance $step} {$distance <= [dbu 0.2] && !$found} {incr distance $step} {
+      for {set distance $step} {$distance <= [dbu 0.26] && !$found} {incr distance $step} {
         foreach dy [list $distance [expr {-$distance}]] {
           set new_shapes [stack_shapes $upper 0 $dy]
           if {[on_reserved $new_shapes M6]} {
             continue
           }
-          # A stack that ends on an M8 strap has to stay on it.
-          if {[ends_on_m8 $top]} {
-            if {![inside_straps [via_shapes $top 0 $dy] [dict get $m8_straps $net_name]]} {
-              continue
-            }
-          } elseif {![clear_of_straps $new_shapes [dict get $m8_straps $other] [$m8 getSpacing]]} {
+          # The M8 metal of a moved stack keeps the spacing from every M8
+          # strap, of its own net too, so that its V8 cut stays clear of the
+          # strap's cuts and no step forms where the two would nearly meet.
+          if {![clear_of_straps $new_shapes $m8_straps [$m8 getSpacing]]} {
             continue
           }
           set found 1
@@ -372,7 +345,7 @@ foreach net_name {VDD VSS} other {VSS VDD} {
     }
   }
 }
-puts "Slid $slid via stacks along M8 and jogged $jogged off the reserved M6 tracks"
+puts "Slid $slid via stacks along their pins and jogged $jogged off the reserved M6 tracks"
 
 # SUPPLY PINS
 # Every M9 strap is a pin of its net over its whole length. pdngen would also

@@ -72,7 +72,7 @@ export TAP_LIMIT       = 30
 # POWER GRID
 # The M9 pitch and first strap are whole multiples of the reserved track pitch
 # (0.256 um), which keeps every M9 strap centred between two reserved M7 tracks.
-export PDN_M8_WIDTH    = 0.288
+export PDN_M8_WIDTH    = 0.12
 export PDN_M8_ROWS     = 40
 export PDN_M9_WIDTH    = 1.6
 export PDN_M9_PITCH    = 10.24
