@@ -18,7 +18,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
     parser.add_argument("--gds", action="append", default=[], help="cell layouts")
     parser.add_argument("--black-box", action="append", default=[],
-                        help="macro that the kit has no layout for, kept as its outline")
+                        help="macro drawn from its LEF abstract, since the kit has no layout for it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,11 +29,14 @@ def main():
     # DEF read from elsewhere would lose its vias. Absolute paths replace them.
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
-    # A black box is read from its LEF, although the LEF names it FOREIGN, so
-    # that it gets its outline. Blockages and regions are no layout and stay out.
+    # A black box is drawn from its LEF (pins and outline) although the LEF
+    # names it FOREIGN. Blockages and regions are no layout and stay out, and
+    # so do the macro's obstructions: drawn as metal, they stood 24 nm from
+    # every SRAM pin and broke M4.S.2 inside the macro.
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.produce_placement_blockages = False
     options.lefdef_config.produce_regions = False
+    options.lefdef_config.produce_obstructions = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -42,21 +45,13 @@ def main():
         sys.exit(f"gds_merge: {args.def_file} has no cell {args.top}")
 
     # CELLS FROM THE LIBRARIES
-    # The DEF reader drew every cell from its LEF. All but the vias are
-    # emptied here, and all but the black boxes filled from the kit's
-    # layouts. A black box keeps its outline only, as a stand-in for the
-    # macro's own layout: its LEF pins are no layout either, and drawn as
-    # metal they broke M4.S.2 inside the SRAM, where each signal pin starts
-    # 24 nm after the end of a supply pin on the same track.
-    outline = options.lefdef_config.cell_outline_layer
+    # The DEF reader drew every cell from its LEF. All but the vias and the
+    # black boxes are emptied here and filled from the kit's layouts.
     boxes = set(args.black_box)
     for cell in layout.each_cell():
-        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
+        if cell.cell_index() == top.cell_index():
             continue
-        if cell.name in boxes:
-            for index in layout.layer_indexes():
-                if layout.get_info(index).name != outline:
-                    cell.shapes(index).clear()
+        if cell.name.startswith("VIA_") or cell.name in boxes:
             continue
         cell.clear()
     for path in args.gds:
