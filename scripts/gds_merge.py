@@ -30,13 +30,10 @@ def main():
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     # A black box is drawn from its LEF (pins and outline) although the LEF
-    # names it FOREIGN. Blockages and regions are no layout and stay out, and
-    # so do the macro's obstructions: drawn as metal, they stood 24 nm from
-    # every SRAM pin and broke M4.S.2 inside the macro.
+    # names it FOREIGN. Blockages and regions are no layout and stay out.
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.produce_placement_blockages = False
     options.lefdef_config.produce_regions = False
-    options.lefdef_config.produce_obstructions = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)
