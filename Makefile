@@ -140,6 +140,39 @@ early: $(BUILD_DIR)/5_place.odb
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/stamps
 
+# FEED POINTS
+# The sign-off configuration includes the committed list. It is written from
+# the final layout, and make signoff fails when the layout gives another one.
+FEED_POINTS = signoff/$(DESIGN_NAME).power.toml
+
+.PHONY: feed-points feed-points-update
+feed-points: $(BUILD_DIR)/10_final.odb
+	@python3 scripts/feed_points.py --def $(BUILD_DIR)/10_final.def --out $(BUILD_DIR)/feed_points.toml
+	@cmp -s $(BUILD_DIR)/feed_points.toml $(FEED_POINTS) \
+	  || { echo "$(FEED_POINTS) differs from the final layout's supply pins"; exit 1; }
+
+feed-points-update: $(BUILD_DIR)/10_final.odb
+	python3 scripts/feed_points.py --def $(BUILD_DIR)/10_final.def --out $(FEED_POINTS)
+
+# SIGN-OFF
+# From a clean checkout to GDS and the views, then the full sign-off run in
+# both modes and the project's own checks. Every part runs, and the target
+# fails when one of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_DIR  = build/signoff
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth final gds views
+	@status=0; \
+	$(MAKE) --no-print-directory feed-points || status=1; \
+	$(MAKE) --no-print-directory check-floorplan > $(BUILD_DIR)/check-floorplan.log 2>&1 || status=1; \
+	tail -3 $(BUILD_DIR)/check-floorplan.log; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_DIR).log; \
+	exit $$status
+
 # MODELS
 # Outside CI. The model checker comes from the distribution.
 .PHONY: model
@@ -150,7 +183,7 @@ model:
 # FUNCTION
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # LANDING CHECKS
 CI_STEPS = function ci-flow check-floorplan-fails equivalence early
