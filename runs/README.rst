@@ -89,3 +89,57 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 1,232 tracks over the 0.25-adjusted capacity, no overflow error
      - 19,981 router markers, all on supply nets
      - 40,080 cells, 54% of the core
+   * - route_d14_first (record: back_end_d14)
+     - working tree of 903558a with fec8755
+     - global route, stopped
+     - -128.9 at global route
+     - -827.2
+     - not reached
+     - 987 gcell edges over the adjusted capacity
+     - not routed
+     - not kept
+   * - route_d14_reset (record: back_end_d14)
+     - af0b43b with a second repair round at global route
+     - final, GDS
+     - -99.8 at global route, met after routing
+     - 0 after routing
+     - met in the flow
+     - not kept
+     - 0 router markers
+     - not kept
+   * - route_d14_signoff (record: back_end_d14)
+     - af0b43b
+     - final, GDS, full sign-off
+     - +21.4 (sign-off, func SS)
+     - 0
+     - +3.95 (sign-off, FF)
+     - -38.8 ps at global route, no overflow error
+     - 0 router markers, 264 M4.S.2 in the sampled deck windows
+     - cells 6,526.1, core 61,956
+   * - route_d14_fixed (record: back_end_d14)
+     - working tree of f4546af and the bench of 7c44f60
+     - final, GDS, full sign-off
+     - +51.3 (sign-off, func SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - -49.3 ps at global route, no overflow error
+     - 0 router markers, 256 M4.S.2 between SRAM pins; IR 9.97%
+     - cells 6,595.9, core 61,956
+   * - route_d14_m8 (record: back_end_d14)
+     - b95ed15
+     - final, GDS, power and IR
+     - met in the flow
+     - 0
+     - met in the flow
+     - -56.3 ps at global route, no overflow error
+     - 0 router markers; IR 2.39% VDD, 1.91% VSS
+     - not kept
+   * - release_009b84e (record: back_end_d14)
+     - 009b84e, clean checkout, ``make signoff``
+     - final, GDS, views, full sign-off, own checks
+     - +47.9 (sign-off, func SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - -56.3 ps at global route, no overflow error
+     - 0 router markers, 278 M4.S.2 between SRAM pins; IR 2.39%
+     - cells 6,503.7, core 61,956
