@@ -309,3 +309,6 @@ depth  synthesis cells   placed cells    placed func slack     workload figure
 =====  ================  ==============  ====================  ================
 
 Depth 14 comes nearest 48,000 and sustains 2.0, so ``QUEUE_DEPTH`` is 14.
+These placed counts include a tie cell on every scan input, which stitching
+removes: the routed layout has 42,418 cells without taps and 52,620 with
+them.

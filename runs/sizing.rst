@@ -29,4 +29,12 @@ The workload run gives ``FIGURE updates_per_cycle 2.000`` at depths 12 and 14
 that sustains 2.0. Depth 14 lands nearest 48,000 placed instances and keeps
 placed slack positive, so ``QUEUE_DEPTH`` is 14.
 
-Not checked: the workload figure at 16, and routed timing at 14.
+Not checked: the workload figure at 16.
+
+The placed counts above still hold one tie cell on the scan input of every
+scan flop (8,464 at depth 14), which the stitch stage removes when it builds
+the chains, so they overstate the final count. The routed layout at depth
+14 (runs/back_end_d14.rst) has 42,418 cells without taps and fill and
+52,620 with taps, about 12% under and 10% over 48,000. Depth 16 would add
+about 2,600 cells, and it missed placed timing by 138.6 ps, so the depth
+stays at 14.
