@@ -235,3 +235,23 @@ survived it.
        snapshot. The bench's model takes either.
      - ``core_reset``. The committed seed does not meet the case, which
        occurred at 17 of 300 seeds in a sweep outside CI, all of which pass.
+
+Known gaps of the bench
+-----------------------
+
+These were seen while the bench was extended and are not covered yet.
+
+- The acceptance order of three or more responses that reach the response
+  unit in one cycle from busy banks, all accepted within three cycles, is
+  not checked. Only two reads of one beat into idle banks are.
+- The ``cmd_ready`` room rule of the monitor counts the commands sent to a
+  bank since it was last idle, not its queue fill, so it checks only that
+  ``cmd_ready`` stays high while there is room. The exact limit is checked
+  only inside the spill-room phase of ``spill_stall``.
+- An ``ERR_COUNT`` read in mid-traffic is checked against the model's range
+  at the acknowledge. An error accepted but not yet logged when the
+  snapshot is taken could make it fail falsely. No run injects errors into
+  such traffic.
+- A log clear whose write spans a core reset is applied to the model at the
+  acknowledge, which would be wrong if errors were logged between the reset
+  and the acknowledge. No run does this.
