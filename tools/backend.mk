@@ -18,3 +18,13 @@ define run_view
 	  > $(BUILD_DIR)/logs/views_$(1).out 2>&1 \
 	  || { tail -40 $(BUILD_DIR)/logs/views_$(1).out; exit 1; }
 endef
+
+# $(1) is the build folder, $(2) the stage, $(3) its script, $(4) its time-out
+# in seconds.
+define run_backend_in
+	@mkdir -p $(1)/logs
+	@echo "[flow] $(2) in $(1)"
+	@BUILD_DIR=$(1) timeout $(4) $(LAYPNR) -exit -no_splash -no_init -threads $(THREADS) \
+	  -log $(1)/logs/$(2).log $(3) > $(1)/logs/$(2).out 2>&1 \
+	  || { tail -40 $(1)/logs/$(2).out; exit 1; }
+endef

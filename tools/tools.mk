@@ -73,3 +73,12 @@ define run_equivalence
 	@cd $$(realpath $(EQCHECK_DIR)) && timeout $$(( $(EQCHECK_BUDGET) + 300 )) $(EQCHECK) --config job.yaml \
 	  > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 endef
+
+# ECO PATCH SYNTHESIS
+define run_eco_synth
+	@mkdir -p $(ECO_PATCH_DIR)
+	@echo "[eco] patch synthesis"
+	@ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_PATCH_FILES="$(ECO_PATCH_FILES)" ECO_PATCH_SDC=$(ECO_PATCH_SDC) \
+	  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/eco_synth.tcl > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+	  || { tail -40 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+endef
