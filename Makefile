@@ -6,6 +6,7 @@ include flow/settings.mk
 include tools/tools.mk
 include flow/backend.mk
 include checks.mk
+include eco/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
