@@ -162,8 +162,9 @@ def main():
             taps[f"resp_read_ptr_n[{2 * b + k}]"] = release.flop_output(f"u_response.read_ptr[{b}][{k}]$_DFF_P_")
         for k in range(3):
             taps[f"spill_count_n[{3 * b + k}]"] = release.flop_output(f"u_spill.bank_count[{3 * b + k}]$_DFF_P_")
+        # Synthesis lays the queue's slots out from the top bits down.
         for slot in range(RESP_DEPTH):
-            bit = slot * WAITING_BITS + READ_CLEAR_BIT
+            bit = (RESP_DEPTH - 1 - slot) * WAITING_BITS + READ_CLEAR_BIT
             taps[f"resp_read_clear_n[{RESP_DEPTH * b + slot}]"] = \
                 release.flop_output(f"u_response.storage[{b}][{bit}]$_DFFE_PP_")
         taps[f"resp_credit_n[{b}]"] = release.flop_output(f"u_response.resp_credit[{b}]$_DFF_P_")
