@@ -26,6 +26,33 @@ $(ECO_SOURCES): $(ECO_DIR)/sources.sha.new
 
 eco-sources: $(ECO_SOURCES)
 
+# BENCH ON RELEASE 1.0
+# The release 1.1 bench on the locked release 1.0 RTL must fail on the
+# read-clear order: each run below ends in BENCH FAIL with ports out of order.
+ECO_BENCH_DIR  = $(ECO_DIR)/bench_release_1_0
+ECO_BENCH_RUNS = test=clear_order:seed=3 test=spill_stall:seed=3 test=backpressure:seed=4
+
+.PHONY: eco-bench-release-1-0
+eco-bench-release-1-0: $(ECO_SOURCES)
+	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
+	@echo "[eco] release 1.1 bench on the release 1.0 RTL"
+	@timeout 900 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(ECO_BENCH_DIR)/obj --cc --main --exe --build \
+	  -j $(THREADS) --prefix Vbench --top-module marimba_stc_tb -o bench --x-initial unique --x-assign unique \
+	  tests/cases/bench_cells.sv $(RTL_FILES) $(ECO_DIR)/model/stc_model.sv $(ECO_DIR)/tb/marimba_stc_tb.sv \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	@status=0; for run in $(ECO_BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	  timeout 300 $(ECO_BENCH_DIR)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
+	  order=$$(grep -h "^ORDER [0-9]* read-clears checked" $(ECO_BENCH_DIR)/$$run.log | tail -1); \
+	  if grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/$$run.log && ! grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/$$run.log && \
+	     echo "$$order" | grep -Eq ", [1-9][0-9]* out of order"; then \
+	    echo "$$run fails on release 1.0, as it must: $$order"; \
+	  else \
+	    echo "$$run does not fail on the read-clear order of release 1.0: $$(grep -h '^BENCH' $(ECO_BENCH_DIR)/$$run.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO database, made by the same
 # script and settings as release 1.0's netlist.
