@@ -226,14 +226,30 @@ clock-insertion:
 	grep -h "^[A-Z][A-Z] " $(CLOCK_INSERTION_DIR)/clock-insertion.rpt 2>/dev/null | grep -v " sram "; exit $$status
 
 # SIGN-OFF
-# From a clean checkout to GDS and the views, then the full sign-off run in
-# both modes and the project's own checks. Every part runs, and the target
-# fails when one of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_DIR  = build/signoff
-SIGNOFF_ARGS ?=
+# From a clean checkout to release 1.0's GDS and views, then the ECO database
+# of release 1.1 built from it, its project checks and the full sign-off run
+# of marimba_stc_eco1. Every part runs, and the target fails when one of them
+# fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_DIR      = build/signoff
+SIGNOFF_1_0_DIR  = build/signoff_1_0
+SIGNOFF_ARGS    ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0 eco-equivalence
 signoff:
+	$(MAKE) synth final gds views
+	$(MAKE) eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-feed-points || status=1; \
+	$(MAKE) --no-print-directory eco-pin-table-check || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence > $(ECO_DIR)/equivalence.log 2>&1 || status=1; \
+	tail -3 $(ECO_DIR)/equivalence.log; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco1.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_DIR).log; \
+	exit $$status
+
+# Release 1.0 on its own configuration.
+signoff-1.0:
 	$(MAKE) synth final gds views
 	@status=0; \
 	$(MAKE) --no-print-directory feed-points || status=1; \
@@ -241,24 +257,34 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan > $(BUILD_DIR)/check-floorplan.log 2>&1 || status=1; \
 	tail -3 $(BUILD_DIR)/check-floorplan.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_DIR).log; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_1_0_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_1_0_DIR).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_1_0_DIR).log; \
 	exit $$status
 
+# The ECO's final netlist against the patched RTL.
+eco-equivalence: $(ECO_DIR)/flow/10_final.odb
+	@$(MAKE) --no-print-directory equivalence-of BUILD_DIR=$(ECO_DIR)/flow RTL_FILES="$(ECO_RTL_FILES)" \
+	  PROVE=$(ECO_DIR)/flow/10_final.v
+
 # MODELS
-# Outside CI. The model checker comes from the distribution.
+# Outside CI. The model checker comes from the distribution. The release 1.1
+# models are the patched copies under build/eco.
 .PHONY: model
-model:
+model: eco-sources
 	@command -v rumur >/dev/null 2>&1 || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model/murphi
+	$(MAKE) -C $(ECO_DIR)/model/murphi BUILD=$(abspath $(ECO_DIR)/murphi)
 
 # FUNCTION
-.PHONY: function
+.PHONY: function eco-function
 function:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+eco-function: eco-sources
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
 # LANDING CHECKS
-CI_STEPS = function ci-flow check-floorplan-fails equivalence early
+CI_STEPS = function eco-function ci-flow check-floorplan-fails equivalence early
 
 .PHONY: ci
 ci:

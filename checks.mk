@@ -1,5 +1,7 @@
 CHECKS_DIR       ?= build/checks
 CHECK_BUILD      ?= $(BUILD_DIR)
+CHECK_DESIGN     ?= design.json
+CHECK_TB_DIR     ?= tb
 CHECK_PYTHON     ?= python3
 CHECK_OPENROAD   ?= openroad
 CHECK_TIMEOUT    ?= 1800
@@ -43,7 +45,7 @@ $(CHECKS_DIR)/models/cells.f: scripts/scan_shift_sim.py
 scan-shift: $(CHECKS_DIR)/models/cells.f
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	@OPENROAD=$(CHECK_OPENROAD) $(CHECK_PYTHON) scripts/scan_shift_sim.py prepare --build $(CHECK_BUILD) \
-	  --out $(CHECKS_DIR)/scan_shift --bench tb/scan_shift_tb.sv --models $< --report $(CHECKS_DIR)/scan-shift.rpt
+	  --out $(CHECKS_DIR)/scan_shift --bench $(CHECK_TB_DIR)/scan_shift_tb.sv --models $< --report $(CHECKS_DIR)/scan-shift.rpt
 	$(call run_scan_shift,$(CHECKS_DIR)/scan_shift)
 	@$(CHECK_PYTHON) scripts/scan_shift_sim.py judge --out $(CHECKS_DIR)/scan_shift \
 	  --log $(CHECKS_DIR)/scan_shift/sim.log --status "$$(cat $(CHECKS_DIR)/scan_shift/sim.status)" \
@@ -53,7 +55,7 @@ scan-shift: $(CHECKS_DIR)/models/cells.f
 scan-shift-broken: $(CHECKS_DIR)/models/cells.f
 	@mkdir -p $(CHECKS_DIR)/scan_shift_broken
 	@OPENROAD=$(CHECK_OPENROAD) $(CHECK_PYTHON) scripts/scan_shift_sim.py prepare --build $(CHECK_BUILD) \
-	  --out $(CHECKS_DIR)/scan_shift_broken --bench tb/scan_shift_tb.sv --models $< --break-chain 3 \
+	  --out $(CHECKS_DIR)/scan_shift_broken --bench $(CHECK_TB_DIR)/scan_shift_tb.sv --models $< --break-chain 3 \
 	  --report $(CHECKS_DIR)/scan-shift-broken.rpt --name scan-shift-broken
 	$(call run_scan_shift,$(CHECKS_DIR)/scan_shift_broken)
 	@if $(CHECK_PYTHON) scripts/scan_shift_sim.py judge --out $(CHECKS_DIR)/scan_shift_broken \
@@ -69,8 +71,8 @@ scan-shift-broken: $(CHECKS_DIR)/models/cells.f
 # RESET X CHECK
 reset-xcheck: $(CHECKS_DIR)/models/cells.f
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck
-	@OPENROAD=$(CHECK_OPENROAD) $(CHECK_PYTHON) scripts/reset_xcheck.py prepare --design design.json \
-	  --build $(CHECK_BUILD) --out $(CHECKS_DIR)/reset_xcheck --bench tb/reset_xcheck_tb.sv --models $< \
+	@OPENROAD=$(CHECK_OPENROAD) $(CHECK_PYTHON) scripts/reset_xcheck.py prepare --design $(CHECK_DESIGN) \
+	  --build $(CHECK_BUILD) --out $(CHECKS_DIR)/reset_xcheck --bench $(CHECK_TB_DIR)/reset_xcheck_tb.sv --models $< \
 	  --report $(CHECKS_DIR)/reset-xcheck.rpt
 	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck)
 	@$(CHECK_PYTHON) scripts/reset_xcheck.py judge --out $(CHECKS_DIR)/reset_xcheck \
@@ -79,8 +81,8 @@ reset-xcheck: $(CHECKS_DIR)/models/cells.f
 # The response port registers lose their reset in a copy of the RTL.
 reset-xcheck-broken: $(CHECKS_DIR)/models/cells.f
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_broken
-	@$(CHECK_PYTHON) scripts/reset_xcheck.py prepare --design design.json --build $(CHECK_BUILD) \
-	  --out $(CHECKS_DIR)/reset_xcheck_broken --bench tb/reset_xcheck_tb.sv --models $< --broken \
+	@$(CHECK_PYTHON) scripts/reset_xcheck.py prepare --design $(CHECK_DESIGN) --build $(CHECK_BUILD) \
+	  --out $(CHECKS_DIR)/reset_xcheck_broken --bench $(CHECK_TB_DIR)/reset_xcheck_tb.sv --models $< --broken \
 	  --report $(CHECKS_DIR)/reset-xcheck-broken.rpt --name reset-xcheck-broken
 	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_broken)
 	@if $(CHECK_PYTHON) scripts/reset_xcheck.py judge --out $(CHECKS_DIR)/reset_xcheck_broken \
