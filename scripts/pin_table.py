@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -324,7 +325,7 @@ def main():
     listed = check_order(pins, args.pin_order)
     supplies = supply_rows(entries)
     with open(args.out, "w") as out:
-        out.write(render(args.def_path, args.pin_order, pins, supplies))
+        out.write(render(os.path.basename(args.def_path), args.pin_order, pins, supplies))
     counts = ", ".join(f"{edge} {sum(pin['edge'] == edge for pin in pins)}" for edge in EDGES)
     print(f"pin table: {len(pins)} signal pins ({counts}), all {listed} in {args.pin_order} in order; "
           f"{sum(int(row[4]) for row in supplies)} supply straps; written to {args.out}")
