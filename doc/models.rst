@@ -271,3 +271,162 @@ newer one. This is the reason for the decision on the count above. At full
 size the testbench fills the response queues of all eight banks with
 ``resp_ready`` low, then raises it and checks that responses leave in the
 order in which they reached the hub.
+Release 1.1 read-clear order
+----------------------------
+
+For release 1.1 the message model is extended with read-clears and with the
+hub's read-clear accounting of the release 1.1 RTL. The extension is the patch
+``eco/murphi.patch``, which ``make eco-sources`` applies to a copy of
+``model/murphi`` under ``build/eco``. ``make model`` runs the release 1.0 runs
+and then the patched ones, with outputs in ``build/eco/murphi``.
+
+The model keeps the accounting of the RTL on the free-running clock:
+
+- ``outstanding`` per bank, raised when a read-clear's response enters the
+  bank's hub response queue and lowered when a read-clear of the bank is
+  transferred;
+- ``ahead`` per spill-queue entry, set from ``outstanding`` when the record is
+  made and lowered at every transfer of a read-clear of its bank;
+- ``earlier`` per bank, the records of the bank made before its oldest
+  outstanding read-clear (every record of the bank when none is
+  outstanding). It rises for a record made with ``outstanding`` at zero,
+  falls for every record of the bank transferred at the spill port, and is
+  reloaded with the number of spill-queue entries with ``ahead`` equal to 1
+  when the oldest read-clear is transferred.
+
+The hub skips a bank whose head record has ``ahead`` above zero (rule B). A
+read-clear at the head of its response queue is held while ``earlier`` of its
+bank is not zero, or while the output register holds a read-clear of any
+bank (rule A). While any bank holds, no response of any bank leaves. A
+response and the next one move on one edge only if the next one is not held
+before that edge, as in the RTL.
+
+Two reference counts are kept next to the accounting and are not read by
+the holds. Each waiting read-clear counts the records of its bank made before
+it that are not yet transferred, and each record counts the read-clears of
+its bank that were at the hub when it was made and are not yet transferred.
+We check:
+
+- at the response port, that a read-clear leaves with no earlier record of
+  its bank left, and at the spill port, that a record leaves with no earlier
+  read-clear of its bank left;
+- that a record never waits for more read-clears than were at the hub when it
+  was made;
+- that ``earlier`` equals the number of records of the bank with no
+  read-clear ahead of them, and never falls below zero;
+- that a hold for records, which stops every response, comes from a
+  read-clear still in its queue;
+- with the oldest-first select, that the output register takes the response
+  that reached the hub first;
+- deadlock freedom, with Rumur's own detection.
+
+The order runs write entries straight into the bank queues (``INGRESS`` set
+to false), one at a time into any queue with a free entry, which covers every
+order in which the ingress can fill a queue. The main run lets the output
+register take any response that may leave. That covers the oldest-first
+select without its stamps. A second run, ``order_held_stamp``, uses the
+oldest-first select with five arrival stamps, the fewest above the four
+responses that can wait. Each run must hit these covers, or it fails:
+
+- two read-clears of a bank outstanding with a record between them;
+- a read-clear held behind a read-clear of its bank in the output register;
+- a read held behind a read-clear of the other bank;
+- a read-clear at the port of an idle bank with a later record waiting.
+
+=====================  ==========  ==========  ===========================
+constant               main run    stamp run   meaning
+=====================  ==========  ==========  ===========================
+``BANKS``              2           2           banks
+``QUEUE_DEPTH``        1           1           bank command queue
+``IN_FLIGHT``          1           1           issued and not yet written
+``RESP_DEPTH``         2           2           response credits
+``SPILL_DEPTH``        2           1           bank spill queue
+``SPILL_HUB_DEPTH``    1           1           hub spill FIFO
+``OLDEST_FIRST``       false       true        oldest-first select
+``STAMP_MOD``          4 (unused)  5           hub arrival count
+=====================  ==========  ==========  ===========================
+
+Results
+~~~~~~~
+
+Measured with ``make model`` on 4 threads, with other jobs on the machine
+(load average about 20 on 15 cores), so the times are high.
+
+=============================  ==============================  =========  =====  ===========================================
+run                            constants changed               states     time   result
+=============================  ==============================  =========  =====  ===========================================
+``order_main``                 main run                        3,520,000  47 s   no error
+``order_held_stamp``           stamp run                       8,579,200  90 s   no error
+``order_old_earlier``          main run, holds off             4,391      0 s    read-clear ahead of an earlier record
+``order_old_later``            main run, holds off             6,122      0 s    later record ahead of a read-clear
+``order_bank_clock``           counts on the bank clock        2,884      0 s    record held with no read-clear ahead
+``order_shallow``              one response credit             216,000    2 s    cover not hit
+``order_own_hold``             stamp run, own queue held only  2,283,552  13 s   response ahead of an older one
+``order_no_reload``            no reload of ``earlier``        2,600      0 s    count check fails
+``order_no_reload_underflow``  same, count check off           16,371     0 s    count below zero
+``order_stale_head``           head read from an empty queue   13,874     0 s    responses stopped with no read-clear queued
+=============================  ==============================  =========  =====  ===========================================
+
+The release 1.0 runs of the patched copy gave the same verdicts as the
+release 1.0 models. The patched runs took 9.3 minutes in all (the release 1.0
+runs were up to date and not run again). As for release 1.0,
+a run that stops at an error explores a number of states that changes from
+one run to the next.
+
+With one response credit (``order_shallow``) the first cover is never hit, so
+the main run needs two. A run with a spill queue of two entries and the
+oldest-first select at eight stamps did not finish in five minutes.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Release 1.0 order (``order_old_earlier``, ``order_old_later``). With the
+holds off, the model finds both cases of the Marimba-STC interface, section
+Spill port: a read-clear's response transferred while a record of an earlier
+update of its bank waits behind a stalled spill port, and a record of a later
+update transferred while the read-clear's response waits behind a stalled
+response port.
+
+Counts on the bank clock (``order_bank_clock``). A bank that is idle has its
+clock stopped, so a read-clear transferred then is missed by counts on that
+clock. The next record of the bank waits for a read-clear that has already
+left. This is why every count is on the free-running clock.
+
+Hold on its own queue (``order_own_hold``). If a held read-clear stopped only
+its own queue, the responses of the other bank would pass it while its
+arrival stamp ages. In the trace a read-clear is held behind a read-clear of
+its bank in the output register while reads of the other bank pass it, and
+once the count has wrapped the oldest-first select takes a newer read first.
+No width of the arrival count is enough, because the hold has no time limit.
+The release 1.1 RTL therefore gates ``head_valid`` of every bank with the OR
+of the eight holds.
+
+No reload of ``earlier`` (``order_no_reload``, ``order_no_reload_underflow``).
+Without the reload at the transfer of the oldest read-clear, the records made
+between it and the next read-clear are not counted. The count check finds
+that first, and with the count check off the count falls below zero when
+such a record is transferred. A second read-clear of the bank could then leave
+ahead of that record.
+
+Stale head of an empty queue (``order_stale_head``). The RTL reads
+``head_read_clear`` from the head slot of the bank's response queue whether
+or not the queue holds an entry. When the queue is empty that slot still
+holds the entry written ``RESP_DEPTH`` responses earlier. If that was a
+read-clear, ``response_hold`` of the bank is high whenever ``earlier`` of the
+bank is not zero, that is, whenever a record of the bank waits in the block.
+In the trace one bank sends a read-clear, an update that wraps and a read. The
+read-clear is transferred, the read moves to the output register, and the
+record of the update then holds every response of every bank. At full size
+it takes a read-clear, three more responses of the same bank and any record
+of that bank waiting at the spill port. While ``spill_ready`` stays low,
+reads of every bank then wait, which breaks the interface's promise for
+reads. After reset the same path reads a slot that was never written. The
+main runs read the head only from a queue that holds an entry, as the
+release 1.1 RTL now does (``head_read_clear`` gated with a non-zero count).
+The bench has a directed case for it in the patched ``spill_stall`` or
+``read_meet`` run.
+
+The model has no cycle timing, so it checks the order and not the latencies
+of the release 1.1 plan. It also leaves out the full sizes (eight banks and
+queues of four), the tie-break by acceptance stamp, and more than one
+operation in flight in a bank.
