@@ -167,6 +167,8 @@ def main():
             bit = (RESP_DEPTH - 1 - slot) * WAITING_BITS + READ_CLEAR_BIT
             taps[f"resp_read_clear_n[{RESP_DEPTH * b + slot}]"] = \
                 release.flop_output(f"u_response.storage[{b}][{bit}]$_DFFE_PP_")
+        for k in range(3):
+            taps[f"resp_count_n[{3 * b + k}]"] = release.flop_output(f"u_response.count[{3 * b + k}]$_DFF_P_")
         taps[f"resp_credit_n[{b}]"] = release.flop_output(f"u_response.resp_credit[{b}]$_DFF_P_")
     for k in range(3):
         taps[f"spill_bank_n[{k}]"] = release.flop_output(f"u_spill.spill_data[{BANK_FIELD + k}]$_DFFE_PP_")
@@ -232,7 +234,7 @@ def main():
             if base not in synth_flops:
                 sys.exit(f"patch register {name} has no match in the patched synthesis")
             inst = synth_flops.pop(base)
-            if cell != "DFFHQNx1_ASAP7_75t_L":
+            if not cell.startswith("DFFHQN"):
                 sys.exit(f"patch register {name} is a {cell}")
             master = SCAN_FLOP
             flops.append(inst)

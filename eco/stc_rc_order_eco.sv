@@ -24,6 +24,7 @@ module stc_rc_order_eco
 
   input  logic [NUM_BANKS-1:0][RESP_DEPTH-1:0] resp_read_clear_n,
   input  logic [NUM_BANKS-1:0][1:0]  resp_read_ptr_n,
+  input  logic [NUM_BANKS-1:0][2:0]  resp_count_n,
   input  logic [NUM_BANKS-1:0]       resp_credit_n,
   input  logic                       resp_valid_n,
   input  logic                       resp_data_read_clear_n,
@@ -49,7 +50,7 @@ module stc_rc_order_eco
       record_push[b] = !s3_new_n[b] && !(s3_packet_carry_n[b] && s3_byte_carry_n[b]);
       spill_write_ptr[b] = ~spill_write_ptr_n[b];
       spill_read_ptr[b] = ~spill_read_ptr_n[b];
-      head_read_clear[b] = !resp_read_clear_n[b][~resp_read_ptr_n[b]];
+      head_read_clear[b] = !resp_read_clear_n[b][~resp_read_ptr_n[b]] && resp_count_n[b] != 3'b111;
     end
   end
 
