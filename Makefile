@@ -284,7 +284,7 @@ eco-function: eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 # LANDING CHECKS
-CI_STEPS = function eco-function ci-flow check-floorplan-fails equivalence early
+CI_STEPS = function eco-function eco-bench-release-1-0 eco-bench-stale-head ci-flow check-floorplan-fails equivalence early
 
 .PHONY: ci
 ci:

@@ -26,32 +26,48 @@ $(ECO_SOURCES): $(ECO_DIR)/sources.sha.new
 
 eco-sources: $(ECO_SOURCES)
 
-# BENCH ON RELEASE 1.0
-# The release 1.1 bench on the locked release 1.0 RTL must fail on the
-# read-clear order: each run below ends in BENCH FAIL with ports out of order.
+# BENCH ON A BROKEN RTL
+# The release 1.1 bench must fail on RTL that lacks the read-clear order or
+# breaks it. $(1) is the folder, $(2) the RTL files, $(3) the runs as
+# test=NAME:seed=N, $(4) a pattern that each run's log must hold.
+define run_bench_expect_fail
+	@timeout 900 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(1)/obj --cc --main --exe --build \
+	  -j $(THREADS) --prefix Vbench --top-module marimba_stc_tb -o bench --x-initial unique --x-assign unique \
+	  tests/cases/bench_cells.sv $(2) $(ECO_DIR)/model/stc_model.sv $(ECO_DIR)/tb/marimba_stc_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	@status=0; for run in $(3); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	  timeout 300 $(1)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $(1)/$$run.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $(1)/$$run.log && ! grep -q "^BENCH PASS" $(1)/$$run.log && \
+	     grep -Eq '$(4)' $(1)/$$run.log; then \
+	    echo "$$run fails, as it must: $$(grep -Eh '$(4)' $(1)/$$run.log | head -1)"; \
+	  else \
+	    echo "$$run does not fail as it must: $$(grep -h '^BENCH' $(1)/$$run.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+endef
+
+# The locked release 1.0 RTL: each run ends in BENCH FAIL with ports out of
+# order.
 ECO_BENCH_DIR  = $(ECO_DIR)/bench_release_1_0
 ECO_BENCH_RUNS = test=clear_order:seed=3 test=spill_stall:seed=3 test=backpressure:seed=4
 
-.PHONY: eco-bench-release-1-0
+# The patched RTL with the stale-head defect of tests/cases/rtl_stale_head.patch.
+ECO_STALE_DIR  = $(ECO_DIR)/bench_stale_head
+
+.PHONY: eco-bench-release-1-0 eco-bench-stale-head
 eco-bench-release-1-0: $(ECO_SOURCES)
 	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
 	@echo "[eco] release 1.1 bench on the release 1.0 RTL"
-	@timeout 900 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(ECO_BENCH_DIR)/obj --cc --main --exe --build \
-	  -j $(THREADS) --prefix Vbench --top-module marimba_stc_tb -o bench --x-initial unique --x-assign unique \
-	  tests/cases/bench_cells.sv $(RTL_FILES) $(ECO_DIR)/model/stc_model.sv $(ECO_DIR)/tb/marimba_stc_tb.sv \
-	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
-	@status=0; for run in $(ECO_BENCH_RUNS); do \
-	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
-	  timeout 300 $(ECO_BENCH_DIR)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
-	  order=$$(grep -h "^ORDER [0-9]* read-clears checked" $(ECO_BENCH_DIR)/$$run.log | tail -1); \
-	  if grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/$$run.log && ! grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/$$run.log && \
-	     echo "$$order" | grep -Eq ", [1-9][0-9]* out of order"; then \
-	    echo "$$run fails on release 1.0, as it must: $$order"; \
-	  else \
-	    echo "$$run does not fail on the read-clear order of release 1.0: $$(grep -h '^BENCH' $(ECO_BENCH_DIR)/$$run.log)"; status=1; \
-	  fi; \
-	done; exit $$status
+	$(call run_bench_expect_fail,$(ECO_BENCH_DIR),$(RTL_FILES),$(ECO_BENCH_RUNS),ORDER [0-9]+ read-clears checked.*, [1-9][0-9]* out of order)
+
+eco-bench-stale-head: $(ECO_SOURCES)
+	@rm -rf $(ECO_STALE_DIR) && mkdir -p $(ECO_STALE_DIR)
+	@cp -r $(ECO_DIR)/rtl $(ECO_STALE_DIR)/rtl
+	@patch -d $(ECO_STALE_DIR) -p1 --quiet < tests/cases/rtl_stale_head.patch
+	@echo "[eco] release 1.1 bench on the patched RTL with a stale response head"
+	$(call run_bench_expect_fail,$(ECO_STALE_DIR),$(subst $(ECO_DIR)/rtl/,$(ECO_STALE_DIR)/rtl/,$(ECO_RTL_FILES)),test=read_meet:seed=5,was not answered in [0-9]+ cycles while a record)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO database, made by the same
