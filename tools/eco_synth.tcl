@@ -19,7 +19,7 @@ set_keep_registers
 read_rtl -top stc_rc_order_eco {*}$::env(ECO_PATCH_FILES)
 read_sdc $::env(ECO_PATCH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $build_dir/stages
 
 report_cell_usage -flat > $build_dir/patch.cells.rpt
 report_checks -path_delay max -group_path_count 5 > $build_dir/patch.timing.rpt

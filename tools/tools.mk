@@ -82,3 +82,22 @@ define run_eco_synth
 	  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/eco_synth.tcl > $(ECO_PATCH_DIR)/patch.log 2>&1 \
 	  || { tail -40 $(ECO_PATCH_DIR)/patch.log; exit 1; }
 endef
+
+# EQUIVALENCE OF THE ECO PATCH
+# The patch netlist against its RTL (eco/stc_rc_order_eco.sv with
+# stc_rc_order). On the whole ECO netlist eqcheck ended undecided after
+# 2,508 s, and sign-off's equiv and rtl checks prove that netlist.
+# $(1) is the folder with patch.v and the synthesis stages.
+define run_patch_equivalence
+	@rm -rf $(1)/eqcheck && mkdir -p $(1)/eqcheck/in
+	@echo "[eco] eqcheck of the patch netlist"
+	@$(GATESYN) ref --top stc_rc_order_eco $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --findings $(1)/eqcheck/in/ref.findings -o $(1)/eqcheck/in/ref.v $(ECO_PATCH_FILES) \
+	  > $(1)/eqcheck/ref.log 2>&1 || { tail -20 $(1)/eqcheck/ref.log; exit 1; }
+	@cp -r $(1)/stages $(1)/eqcheck/in/stages
+	@python3 tools/eqcheck_job.py --netlist $(1)/patch.v --out $(1)/eqcheck/in/net.v --job $(1)/eqcheck/job.yaml \
+	  --top stc_rc_order_eco --clock clk --reset hub_rst=1 --reset-cycles 4 --budget 600 --threads $(THREADS) \
+	  --hints in/stages --findings $(1)/eqcheck/in/ref.findings $(EQCHECK_LIBS)
+	@cd $$(realpath $(1)/eqcheck) && timeout 900 $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; exit $$status
+endef
