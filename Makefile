@@ -228,8 +228,8 @@ clock-insertion:
 # SIGN-OFF
 # From a clean checkout to release 1.0's GDS and views, then the ECO database
 # of release 1.1 built from it, its project checks and the full sign-off run
-# of marimba_stc_eco1. Every part runs, and the target fails when one of them
-# fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# of marimba_stc_eco1. Every part runs, and the target fails when one of
+# them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR      = build/signoff
 SIGNOFF_1_0_DIR  = build/signoff_1_0
 SIGNOFF_ARGS    ?=
@@ -240,9 +240,10 @@ signoff:
 	$(MAKE) eco
 	@status=0; \
 	$(MAKE) --no-print-directory eco-feed-points || status=1; \
-	$(MAKE) --no-print-directory eco-pin-table-check || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence > $(ECO_DIR)/equivalence.log 2>&1 || status=1; \
 	tail -3 $(ECO_DIR)/equivalence.log; \
+	$(MAKE) --no-print-directory eco-bench-release-1-0 eco-bench-stale-head || status=1; \
+	$(MAKE) --no-print-directory eco-pin-table-check || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco1.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_DIR).log; \
@@ -261,10 +262,27 @@ signoff-1.0:
 	tail -1 $(SIGNOFF_1_0_DIR).log; \
 	exit $$status
 
-# The ECO's final netlist against the patched RTL.
-eco-equivalence: $(ECO_DIR)/flow/10_final.odb
-	@$(MAKE) --no-print-directory equivalence-of BUILD_DIR=$(ECO_DIR)/flow RTL_FILES="$(ECO_RTL_FILES)" \
-	  PROVE=$(ECO_DIR)/flow/10_final.v
+# The patch netlist against its RTL. Sign-off's equiv and rtl checks prove
+# the whole ECO netlist.
+eco-equivalence: $(ECO_DIR)/patch/patch.v
+	$(call run_patch_equivalence,$(ECO_DIR)/patch)
+
+# A copy of the patch with its first AND2 turned into an OR2 must fail it.
+eco-equivalence-broken: $(ECO_DIR)/patch/patch.v
+	@rm -rf $(ECO_DIR)/patch_broken && mkdir -p $(ECO_DIR)/patch_broken
+	@cp -r $(ECO_DIR)/patch/stages $(ECO_DIR)/patch_broken/
+	@sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(ECO_DIR)/patch/patch.v > $(ECO_DIR)/patch_broken/patch.v
+	@! cmp -s $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch_broken/patch.v || { echo "broken copy unchanged"; exit 1; }
+	@if $(MAKE) --no-print-directory patch-equivalence-of PATCH_DIR=$(ECO_DIR)/patch_broken \
+	  > $(ECO_DIR)/patch_broken/check.log 2>&1; then \
+	  echo "eco-equivalence passed a patch with an OR2 for an AND2"; exit 1; \
+	else \
+	  grep -h "Verdict" $(ECO_DIR)/patch_broken/check.log; echo "eco-equivalence fails on the broken patch, as it must"; \
+	fi
+
+.PHONY: patch-equivalence-of eco-equivalence-broken
+patch-equivalence-of:
+	$(call run_patch_equivalence,$(PATCH_DIR))
 
 # MODELS
 # Outside CI. The model checker comes from the distribution. The release 1.1
@@ -284,7 +302,7 @@ eco-function: eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 # LANDING CHECKS
-CI_STEPS = function eco-function eco-bench-release-1-0 eco-bench-stale-head ci-flow check-floorplan-fails equivalence early
+CI_STEPS = function eco-function ci-flow check-floorplan-fails equivalence early
 
 .PHONY: ci
 ci:
