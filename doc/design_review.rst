@@ -171,10 +171,13 @@ Findings of the models
        record, so a store that clears its copy on the response counts the
        record one field too high.
      - moderate
-     - None yet. The interface states that the two ports are not ordered.
-       A fix would hold a read-clear until its bank's earlier records have
-       left the block.
-     - Murphi pipeline model (``CHECK_STORE_CLEAR`` switch). Open.
+     - Release 1.1 orders the two ports in each bank. A read-clear's response
+       waits at the hub until every earlier record of its bank has been
+       transferred, and later records of the bank wait in its spill queue
+       until the response has been transferred.
+     - Murphi pipeline model (``CHECK_STORE_CLEAR`` switch), which shows the
+       failure of release 1.0. In release 1.1 the bench runs of findings 24,
+       26 and 27. Closed in release 1.1.
    * - 18
      - With responses waiting and ``resp_ready`` low, a bank holds one
        credit, so the second of two reads of one counter in one beat waits
@@ -276,6 +279,107 @@ cause and is covered by a check in ``make checks``.
        FF.
      - ``views-readback``. A copy of the views with a net's parasitics
        removed and one arc shifted fails it (``views-readback-broken``).
+
+Findings of the release 1.1 review
+----------------------------------
+
+These came up while the read-clear ordering of release 1.1 was worked
+through the plan and the routed release 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - New accounting flops on a bank's gated clock miss the transfer that
+       ends a read-clear when the bank has gone idle, for example with
+       ``resp_ready`` low. The bank's count of outstanding read-clears then
+       never falls, every later record of the bank is held, its spill queue
+       fills and ``cmd_ready`` falls for good.
+     - serious
+     - All the accounting is on the free-running ``clk`` and is reset by the
+       hub reset.
+     - Equivalence of the ECO netlist with the synthesis of the patched RTL,
+       clocks included. A bench run with a read-clear answered while its
+       bank is idle and ``resp_ready`` is low, followed by wrapping updates
+       of that bank.
+   * - 25
+     - An ECO that replaces the whole fan-in cones of the changed signals
+       rebuilds the head multiplexers of the spill and response queues and
+       the signed-off worst path (bank 7's queue read pointer to its count)
+       without repair, so the timing closed in release 1.0 is lost.
+     - serious
+     - The smallest logic patch on the frozen release 1.0 placement, with
+       repair on new and touched nets only.
+     - The goals of the ECO configuration on cells added and nets rerouted,
+       the frozen placement, and the full sign-off timing of the ECO
+       database.
+   * - 26
+     - A wrapping update and a read-clear of one counter in one beat to an
+       idle bank. Holding the read-clear at issue until the record has been
+       transferred returns it at A+15, loses the in-flight merge, and lets
+       the read-clear read the stored word and see an injection armed at
+       that index.
+     - moderate
+     - The response is held at the hub and the issue is not. The read-clear
+       merges as in release 1.0 and its response is transferred two cycles
+       after the record, about A+10.
+     - A directed bench case, with and without an armed injection, that
+       checks the latency and the returned value.
+   * - 27
+     - A read-clear sent right after nine wrapping updates with
+       ``spill_ready`` low waits for the nine records, so the promise of
+       finding 20 does not hold for it.
+     - minor
+     - The interface gives the promise for reads only, and states that such
+       a read-clear is answered after the nine records have been
+       transferred.
+     - ``spill_stall``, read-clear version (nine wrapping updates and a
+       read-clear in each bank).
+   * - 28
+     - The first patch held a waiting read-clear in its own bank's queue and
+       let responses of other banks pass it. Its arrival count then falls
+       more than 32 counts behind, the oldest-first compare modulo 64 can
+       form a cycle among three heads with no oldest one, the fallback finds
+       none either, and the output register loads an all-zero response
+       without popping a queue.
+     - serious
+     - A waiting read-clear stops every response queue, so no response
+       passes it and the waiting responses stay within the bound of release
+       1.0.
+     - Found by reading the first patch and shown in a separate simulation
+       of its response unit, not by a bench run. The bench checks every
+       response against the reference model, and the runs with read-clears
+       and ``spill_ready`` stalls (``spill_stall``, ``backpressure``,
+       ``random``) pass on the fixed patch.
+   * - 29
+     - The first patch found the records of a bank in the hub by scanning
+       the hub FIFO on every cycle, and the hold then took about 450 ps
+       ahead of the oldest-first select. Its routed trial missed setup by
+       193 ps from ``resp_credit`` to ``resp_data``.
+     - moderate
+     - A registered count per bank of the records made before its oldest
+       outstanding read-clear (``earlier``), a flop for the non-zero bit of
+       each slot's count (``waiting``), and a hold that waits for any
+       read-clear in the output register.
+     - The ECO database's sign-off timing.
+   * - 30
+     - A response queue's head slot still holds the response written four
+       earlier when the queue is empty. If that was a read-clear and a record
+       of its bank waits in the block, the hold stops every response of every
+       bank, so a read into an idle bank waits for ``spill_ready``, against
+       the latency that the interface gives for an idle bank.
+     - serious
+     - The head's read-clear bit counts only while the queue's count is not
+       zero.
+     - Murphi run ``order_stale_head`` (fails on the ungated head), and a
+       directed case in the release 1.1 bench that fails on the previous
+       patch.
 
 Known gaps of the bench
 -----------------------

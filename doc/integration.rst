@@ -6,18 +6,76 @@ strip of 2,054.16 by 171.18 um (12:1) that lies between the link layer and
 the bulk-memory partition. The logic and the eight ``fakeram7_2048x39``
 SRAMs fill a core with rows at the west end. The rest of the strip has no
 rows and carries only the block's power grid, so the chip can route over
-most of it. These notes give what is needed to place the block, connect it,
-time it at the top and feed its supplies. The design itself is described in
-the Marimba-STC plan, and the behaviour at the ports in the Marimba-STC
-interface.
+most of it. These notes are for release 1.1 and give what is needed to place
+the block, connect it, time it at the top and feed its supplies. The design
+itself is described in the Marimba-STC plan, and the behaviour at the ports
+in the Marimba-STC interface.
 
-Figures are named by the run that made them. "The release run" is ``make
-signoff`` on a clean checkout of 009b84e (runs/signoff.csv,
-runs/signoff_report.rst, runs/back_end_d14.rst). "The working layout" is the
-final layout in the working tree at commit ef6ec4c (build/flow and its
-views), from which the pin table, the clock insertion delays, the track
-figures and the scan chain figures below were measured. The skew check on
-the working layout gives the same 49.9 ps as the release run.
+Figures are named by the run that made them. "The release 1.1 run" is
+``make signoff`` with ``THREADS=8`` on a clean checkout of the release 1.1
+commit. It builds release 1.0, makes the release 1.1 database from it as an
+ECO (build/eco/flow and its views), runs the project's checks on that
+database (``make eco-checks``, reports in build/eco/checks) and signs off the
+configuration ``marimba_stc_eco1`` (build/signoff). "Release 1.0" is the
+sign-off run of commit 1b25767, recorded in Closure and release 1.0, and is
+quoted only for comparison.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 orders the spill port and the response port around every
+read-clear, bank by bank, as the Marimba-STC interface states in section
+Read-clear ordering. A read-clear's response leaves after every record of
+its bank made by an earlier update, and a record made by a later update of
+the bank leaves after that response. For the chip this means:
+
+- While a read-clear waits for earlier records of its bank, no response of
+  any bank leaves the block. Reads of other banks wait behind it too.
+- An update that wraps and a read-clear of the same counter, sent in one beat
+  to an idle bank, leave with the record 8 cycles and the response 10 cycles
+  after the acceptance edge. The bound for this case is 12 cycles, where it
+  was 10. A read-clear with no record of its bank in the block keeps its 7
+  or 8 cycles.
+- The spill path still holds nine records of one bank, but that promise now
+  covers reads only. A read sent to a bank right after its nine records is
+  answered while ``spill_ready`` stays low, and a read-clear sent there is
+  answered only after the nine records have been transferred (section Spill
+  port).
+- The device must keep ``spill_ready`` independent of ``resp_valid``, and
+  ``resp_ready`` independent of ``spill_valid``. The ordering then cannot
+  deadlock, because a response never waits for a record that waits for a
+  response.
+
+The change is an ECO on the routed release 1.0 database. In the release 1.1
+run it added 2,349 cells, 187 of them flops on ``clk``, and rerouted 2,666
+nets (build/eco/flow/9_eco.figures). Every release 1.0 cell apart from fill
+keeps its master, place and orientation in the final DEF. The
+implementation is described in the Marimba-STC plan, section Release 1.1:
+read-clear ordering.
+
+We compared the following with release 1.0 and found them unchanged:
+
+==================================  ==========================================================
+item                                compared
+==================================  ==========================================================
+pins and pin order                  the PINS section of the final DEF equals release 1.0's
+outline, rows and tracks            DIEAREA, the 4,326 rows and the track grid of the final
+                                    DEF equal release 1.0's
+port budgets and SDC                constraints/ has not changed since release 1.0, and the
+                                    SDC files of the views are copies of it
+supply pins                         the SPECIALNETS section of the final DEF equals release
+                                    1.0's, and the feed points written from it equal the
+                                    committed list (402 VDD, 400 VSS)
+==================================  ==========================================================
+
+The sign-off check of the frozen ports, pins, pin order, outline and
+placement passed in the release 1.1 run, with no release 1.0 cell removed,
+resized or moved. Its counts of cells added and nets rerouted are in
+runs/release_1_1.rst.
+
+Besides the port behaviour, the chip will see that the clock tree drives
+187 more flops, that the scan chains of ``clk`` are longer and that chain 0
+no longer shifts out the complement. Each is given below.
 
 Outline and placement
 ---------------------
@@ -28,7 +86,7 @@ edge the bulk-memory partition. The register port, both clocks, both resets
 and the scan ports are on the west short edge. The east edge has no pin.
 
 =====================  ======================================================
-item                   working layout
+item                   release 1.1 run
 =====================  ======================================================
 outline                2,054.16 by 171.18 um, origin at the south-west corner
 core with rows         (2.16, 2.16) to (373.464, 169.02) um, 371.304 by
@@ -42,10 +100,9 @@ west edge pins         register port, clocks, resets, scan, y = 3.0 to
 supply pins            VDD and VSS straps on M9 over the whole outline
 =====================  ======================================================
 
-The rowless part holds no cell and no signal wire. In the working layout
-the only shapes east of x = 373.464 um are the M8 and M9 straps of the power
-grid and the routing blockages that keep the block's own router off the
-reserved tracks.
+The rowless part holds no cell and no signal wire. East of x = 373.464 um
+the only shapes are the M8 and M9 straps of the power grid and the routing
+blockages that keep the block's own router off the reserved tracks.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -62,14 +119,15 @@ M6     horizontal  y = 0.144 um     0.256 um         669 of 2,675
 M7     vertical    x = 0.144 um     0.256 um         8,024 of 32,096
 =====  ==========  ===============  ===============  ===============
 
-The positions are in block coordinates, from the track grid of the working
-layout. They are tracks of the chip only if the block's origin lies on the
-chip's M6 and M7 track grid. Part (c) of the rule report checks that no
-shape of the block lies on a reserved track, and it passed in the release
-run (0 block shapes on reserved tracks of M6 and M7). The M9 straps are each
-centred between two reserved M7 tracks. The M5 pins keep clear of the
-reserved M7 tracks and the M4 pins of the reserved M6 tracks, so a chip wire
-that drops onto a pin never takes a reserved track.
+The positions are in block coordinates, from part (c) of the rule report of
+the release 1.1 run (build/eco/checks/rule-report.rpt). They are tracks of
+the chip only if the block's origin lies on the chip's M6 and M7 track grid.
+Part (c) also checks that no shape of the block lies on a reserved track,
+and in the release 1.1 run it found none of the 339,998 block shapes on M6
+and M7 on a reserved track. The M9 straps are each centred between two
+reserved M7 tracks. The M5 pins keep clear of the reserved M7 tracks and the
+M4 pins of the reserved M6 tracks, so a chip wire that drops onto a pin
+never takes a reserved track.
 
 Over the rowless part, M1 to M7 are open to the chip, and M8 and M9 carry
 the block's grid. The abstract LEF of the views is written to match. Its
@@ -78,19 +136,20 @@ outline, with the layer's spacing on either side of a minimum-width wire,
 and leave M1 to M7 open over the rowless part, where only the M8 straps are
 obstructions and the M9 straps are the supply pins. Over the core the
 obstructions close M1 to M7, so the chip routes there only on the reserved
-tracks. Part (d) of the rule report, the abstract obstructions, checks both
-on the LEF of the views (0 obstructions on a reserved track and 0 east of
-the rows on an unused layer, of 22,003 rectangles, on the working layout). How the obstructions are drawn is given in the Marimba-STC plan,
-section Hand-off views.
+tracks. Part (d) of the rule report checks both on the abstract. In the
+release 1.1 run none of its 22,003 obstruction rectangles lay on a reserved
+track or east of the rows on a layer that the block does not use there. The
+count by layer is that of release 1.0. How the obstructions are drawn is
+given in the Marimba-STC plan, section Hand-off views.
 
 Pins
 ----
 
-The pin order along each edge is set by flow/pin_order.cfg, and the table
-below is generated from the working layout by ``make pin-table``. ``make
-pin-table-check`` fails when the committed table no longer matches the
-layout. The signal pins are 24 nm wide and 84 nm deep from the die edge:
-M5 rectangles on the north and south edges and M4 rectangles on the west edge.
+The pin order along each edge is set by flow/pin_order.cfg. The table below
+is generated by ``make pin-table``, and ``make eco-pin-table-check`` fails
+when it no longer matches the release 1.1 layout. It matched in the release
+1.1 run. The signal pins are 24 nm wide and 84 nm deep from the die edge: M5
+rectangles on the north and south edges and M4 rectangles on the west edge.
 
 .. include:: pins.rst
 
@@ -153,13 +212,22 @@ ports                                                      clock     input delay
 ``scan_out[8]``, register port outputs                     reg_clk                  4,000 / 0      10
 =========================================================  ========  =============  =============  =========
 
-In the release run the worst output setup slack was +206.4 ps at SS
-(``spill_data[13]``), the worst output hold slack +47.8 ps at FF
-(``scan_out[8]``), and the worst hold slack of the block +8.7 ps at FF, on
-the path from ``scan_in[2]`` to a scan input. A minimum input delay of 0 ps
-assumes that no input changes before the block's reference clock edge. A
-chip whose flops at the boundary are clocked earlier than the block's eats
-into that hold margin and must add delay in front of the scan inputs.
+Slack at the ports in the sign-off of the release 1.1 run, functional mode:
+
+========================  ==============================================  ==========================
+figure                    release 1.1 run                                 release 1.0
+========================  ==============================================  ==========================
+worst output setup, SS    +148.8 ps (``spill_data[13]``)                  +206.4 ps
+                                                                          (``spill_data[13]``)
+worst output hold, FF     +47.8 ps (``scan_out[8]``)                      +47.8 ps (``scan_out[8]``)
+worst hold, FF            +8.4 ps (``u_rc_order.outstanding[6][1]`` to    +8.7 ps (``scan_in[2]`` to
+                          the scan input of ``outstanding[4][2]``)        a scan input)
+========================  ==============================================  ==========================
+
+A minimum input delay of 0 ps assumes that no input changes before the
+block's reference clock edge. A chip whose flops at the boundary are clocked
+earlier than the block's eats into the hold margin of the scan inputs and
+must add delay in front of them.
 
 Clocks
 ------
@@ -170,39 +238,43 @@ serves only the register block at the west end. The two clocks are
 asynchronous to each other. The tree is described in the Marimba-STC plan,
 section Clocking.
 
-Insertion delay from each clock port, in the working layout with the views'
-netlist and SPEF (``make clock-insertion``, scripts/clock_insertion.tcl,
-report in build/flow/clock_insertion/clock-insertion.rpt). The figures are
-the rising arrival at the sink, without derate or uncertainty, as min to
-max with the mean in parentheses, in ps:
+Insertion delay from each clock port, from the views' netlist and SPEF of
+the release 1.1 run (``make clock-insertion BUILD_DIR=build/eco/flow``,
+scripts/clock_insertion.tcl, report in
+build/eco/flow/clock_insertion/clock-insertion.rpt). The figures are the
+rising arrival at the sink, without derate or uncertainty, as min to max with
+the mean in parentheses, in ps:
 
 ==============================  =====  ======================  ======================  ======================
 sinks of                        count  SS                      TT                      FF
 ==============================  =====  ======================  ======================  ======================
-``clk``, flops                  8,385  284.6 to 340.2 (301.9)  211.6 to 257.4 (224.4)  168.0 to 210.1 (180.0)
-``clk``, SRAM clock pins        8      290.2 to 305.5 (298.2)  215.4 to 233.9 (224.2)  169.7 to 192.9 (182.1)
-``clk``, clock gate inputs      10     187.1 to 217.4 (198.5)  140.9 to 162.4 (149.6)  114.5 to 130.9 (121.7)
-``reg_clk``, flops              78     82.0 to 85.9 (84.6)      62.3 to 66.1 (64.6)      50.7 to 54.8 (53.2)
+``clk``, flops                  8,572  285.1 to 340.9 (303.3)  212.0 to 257.9 (225.3)  168.4 to 210.4 (180.8)
+``clk``, SRAM clock pins        8      290.6 to 305.9 (298.8)  216.5 to 234.3 (224.7)  170.6 to 193.2 (182.4)
+``clk``, clock gate inputs      10     187.5 to 217.7 (199.0)  141.2 to 162.6 (150.0)  114.7 to 131.1 (121.9)
+``reg_clk``, flops              78     82.0 to 85.9 (84.6)     62.3 to 66.1 (64.6)     50.7 to 54.8 (53.2)
 ==============================  =====  ======================  ======================  ======================
 
-The SRAM clock pins lie within the range of the flops at every corner, so
-the flop figures hold for every sink of ``clk``. The skew is the spread over
-every sink of a clock, SRAM clock pins included, and the specification's
-limit is 80 ps:
+The ``clk`` flops are the 8,385 of release 1.0 and the 187 flops of the
+read-clear accounting, which are clocked from leaf nets of the existing
+tree. The SRAM clock pins lie within the range of the flops at every corner,
+so the flop figures hold for every sink of ``clk``. The skew is the spread
+over every sink of a clock, SRAM clock pins included, and the
+specification's limit is 80 ps:
 
 =========================================  =======  =======  =======
-skew of ``clk``                            SS       TT       FF
+skew of ``clk``, release 1.1 run           SS       TT       FF
 =========================================  =======  =======  =======
-skew check, release run                    49.9 ps
-skew check, working layout                 49.9 ps  40.6 ps  36.2 ps
-views' SPEF, working layout                55.6 ps  45.8 ps  42.1 ps
+skew check (build/eco/checks/skew.rpt)     50.0 ps  40.6 ps  36.1 ps
+views' SPEF (``make clock-insertion``)     55.8 ps  45.9 ps  42.0 ps
 =========================================  =======  =======  =======
 
-The skew check extracts the layout with OpenROAD, while the views carry the
-SPEF of the flow's own extraction. With the views' SPEF the insertion delay
-reads 13 to 19 ps longer at SS and the spread 5.7 ps wider. The same script
-on the skew check's parasitics gives 271.1 to 321.1 ps at SS, exactly the
-check's figure, so the difference lies in the two extractions. ``reg_clk``
+The clocks check of the sign-off passed in the release 1.1 run, and its
+skew figure is in runs/release_1_1.rst. Release 1.0 gave 49.9 ps at
+SS in the skew check. The skew check extracts the layout with OpenROAD,
+while the views carry the SPEF of the flow's own extraction. On release 1.0
+the insertion script gave exactly the check's figure when it read the
+check's parasitics, so the difference between the two rows lies in the
+extractions. We did not repeat that comparison on release 1.1. ``reg_clk``
 spreads by 4.1 ps at most.
 
 Each bank has its own integrated clock gate (``ICGx2_ASAP7_75t_L``) in front
@@ -210,8 +282,8 @@ of its pipeline and SRAM. The gate is enabled while the bank has a queued,
 in-flight or sweep operation, and while it is in reset, and ``scan_en`` opens
 it for shift. The SRAMs of banks 3 and 4 are clocked through a copy of their
 bank's gate placed beside the SRAM clock pin, with the same enable, which
-makes ten gates in all. The bank queues, credits, spill queues and the
-response handshakes run on the free-running clock.
+makes ten gates in all. The bank queues, credits, spill queues, the response
+handshakes and the read-clear accounting run on the free-running clock.
 
 Resets
 ------
@@ -236,6 +308,9 @@ other domain                    keeps running, a register       keeps running, c
 ==============================  ==============================  ==============================
 
 Either reset may be applied alone, and both together behave as each alone.
+The reset check of the release 1.1 run found no unknown or nonzero output
+sample after reset, in the RTL and in the final netlist
+(build/eco/checks/reset-xcheck.rpt).
 
 Scan
 ----
@@ -244,37 +319,42 @@ The block has full scan with muxed flops in nine chains, stitched by
 location. ``scan_en`` high selects shift for every chain and opens the bank
 clock gates. The two-flop reset synchronizers are plain flops and are not in
 any chain. In shift both clocks run at 100 MHz and both resets are held
-inactive. Chain lengths from the chain description of the working layout
-(build/flow/scan_chains.json):
+inactive. The ECO joined each new flop to the nearest ``clk`` chain, with
+at most 24 new flops a chain, so the eight ``clk`` chains grew by 19 to 24
+flops each. Chain
+lengths from the chain description of the release 1.1 run
+(build/eco/flow/scan_chains.json):
 
 =====  =========  ===============  ================  ======  =========================
 chain  clock      input            output            flops   output inverted
 =====  =========  ===============  ================  ======  =========================
-0      clk        ``scan_in[0]``   ``scan_out[0]``   1,047   yes
-1      clk        ``scan_in[1]``   ``scan_out[1]``   1,048   no
-2      clk        ``scan_in[2]``   ``scan_out[2]``   1,048   no
-3      clk        ``scan_in[3]``   ``scan_out[3]``   1,048   no
-4      clk        ``scan_in[4]``   ``scan_out[4]``   1,047   yes
-5      clk        ``scan_in[5]``   ``scan_out[5]``   1,048   no
-6      clk        ``scan_in[6]``   ``scan_out[6]``   1,048   no
-7      clk        ``scan_in[7]``   ``scan_out[7]``   1,048   no
+0      clk        ``scan_in[0]``   ``scan_out[0]``   1,066   no (yes in release 1.0)
+1      clk        ``scan_in[1]``   ``scan_out[1]``   1,072   no
+2      clk        ``scan_in[2]``   ``scan_out[2]``   1,072   no
+3      clk        ``scan_in[3]``   ``scan_out[3]``   1,072   no
+4      clk        ``scan_in[4]``   ``scan_out[4]``   1,071   yes
+5      clk        ``scan_in[5]``   ``scan_out[5]``   1,072   no
+6      clk        ``scan_in[6]``   ``scan_out[6]``   1,072   no
+7      clk        ``scan_in[7]``   ``scan_out[7]``   1,072   no
 8      reg_clk    ``scan_in[8]``   ``scan_out[8]``   73      yes
 =====  =========  ===============  ================  ======  =========================
 
 A chain marked inverted shifts out the complement of what was shifted in.
-The scan shift check of the release run passed on all 9 chains of 8,455
-flops, with 256 bits through each.
+Test patterns written for release 1.0 must be regenerated, because the
+chains are longer and chain 0 is no longer inverted. The scan shift check of
+the release 1.1 run passed on all 9 chains of 8,642 flops, with 256 bits
+through each and no mismatch or unknown bit (build/eco/checks/scan-shift.rpt).
 
 Power
 -----
 
-The supply pins are the M9 straps of VDD and VSS. The working layout has
+The supply pins are the M9 straps of VDD and VSS. The release 1.1 layout has
 201 VDD and 200 VSS straps, 1.6 um wide, on a pitch of 10.24 um for each
 net, each over the full height of the die (the supply table under Pins gives
-the positions). Every
-rail of the core reaches the M9 straps of its net that cross it. The chip's
-M9 straps of each net must meet the block's at the north and south edges,
-which fixes the block's x position on the chip's strap grid.
+the positions). Every rail of the core reaches the M9 straps of its net that
+cross it. The chip's M9 straps of each net must meet the block's at the
+north and south edges, which fixes the block's x position on the chip's
+strap grid.
 
 Sign-off fed every strap at both of its ends, 0.8 um inside the north and
 south edges (signoff/marimba_stc.power.toml, written from the final layout by
@@ -282,25 +362,27 @@ scripts/feed_points.py, 402 VDD and 400 VSS points). The chip must feed the
 block in the same way. A strap fed from one end only sees a longer path than
 sign-off assumed.
 
-==============================  =====================================================
-figure                          release run
-==============================  =====================================================
-static drop, VDD                2.39% (16.7 mV), at a clock buffer of the hub
-static drop, VSS                1.91% (13.3 mV)
-power at TT, workload run       60.96 mW, of which 41.42 mW SRAM (estimate)
-==============================  =====================================================
+==========================  ==============================================  ======================
+figure                      release 1.1 run                                 release 1.0
+==========================  ==============================================  ======================
+static drop, VDD            2.44% (17.1 mV)                                 2.39% (16.7 mV)
+static drop, VSS            1.90% (13.3 mV)                                 1.91% (13.3 mV)
+power at TT, workload       in runs/release_1_1.rst (estimate)              60.96 mW, of which
+                                                                            41.42 mW SRAM
+                                                                            (estimate)
+==========================  ==============================================  ======================
 
 The drop is measured from ideal sources at the strap ends, with each SRAM
 counted at 3 mW (Marimba-STC plan, section Scan and power). The drop of the
 chip's grid up to those ends adds to it, so of a 2.5% budget the block
-leaves 0.11 points on VDD and 0.59 points on VSS for the chip. The SRAM
-power rests on its typical-only view and is an estimate.
+leaves 0.06 points on VDD and 0.60 points on VSS for the chip. The SRAM power rests on its typical-only view and is an
+estimate.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-build/flow/views:
+``make eco`` writes the hand-off views of the release 1.1 layout into
+build/eco/flow/views:
 
 ==========================================  ======================================================
 file                                        contents
@@ -316,15 +398,18 @@ file                                        contents
                                             cell, from which the timing models are written
 ==========================================  ======================================================
 
-The corners are the kit's SS, TT and FF cell libraries (SS at 0.63 V and
-100 C). The timing models cover the functional mode only, and shift is timed
-on the netlist with its SDC. The ``views-readback`` check of ``make checks``
-reads every view back and holds the models at SS and FF to flat timing of
-the netlist and its SPEF within 2.0 ps. The chip should keep 2 ps of hold
-margin at the block's outputs for the difference between timers, as the
-Marimba-STC plan, section Hand-off views, explains. The SDC files read the sign-off tool's SDC
-helper for the mean clock arrival, so they load only where that tool is
-installed.
+The corners are the kit's SS, TT and FF cell libraries (SS at 0.63 V and 100
+C). The timing models cover the functional mode only, and shift is timed on
+the netlist with its SDC. The ``views-readback`` check of ``make eco-
+checks`` reads every view back and holds the models at SS and FF to flat
+timing of the netlist and its SPEF within 2.0 ps. In the release 1.1 run it
+passed all 21 items, and on the 796 arcs of 217 ports compared at each
+corner the models lay within 1.83 ps of flat timing, the largest difference
+being the maximum delay to ``resp_data[26]`` at SS (build/eco/checks/views-
+readback.rpt). The chip should keep 2 ps of hold margin at the block's
+outputs for the difference between timers, as the Marimba-STC plan, section
+Hand-off views, explains. The SDC files read the sign-off tool's SDC helper
+for the mean clock arrival, so they load only where that tool is installed.
 
 The SRAM has a typical view only, which every corner uses with 10% derate
 each way. Every figure that rests on it is an estimate: timing through the
@@ -337,8 +422,11 @@ Not checked
 
 - Current density and electromigration, which the sign-off does not judge.
 - Crosstalk: no delay or noise analysis of coupling was run.
-- The DRC windows that the deck did not draw. It ran 742 of the 3,708 windows
-  of the release run.
+- The DRC windows that no draw covered. Each run of the deck draws a fifth
+  of the die's windows, favouring those with wires. The release 1.1 run and
+  two further draws with other seeds (2 and 3) are recorded in
+  runs/drc_draws.rst, with the windows that each drew, the windows that
+  the three covered together and the rules that each found.
 - Antenna rules, which the kit does not have.
 - LVS against a deck. ASAP7 has none, so the sign-off traces every pin to
   its net instead.
@@ -346,11 +434,17 @@ Not checked
 Open sign-off item
 ------------------
 
-The block is not signed off. Sign-off ends open on one DRC item, listed in
-signoff/pending: 278 M4.S.2 spacing markers in the release run, each
-between two pins of the SRAM's LEF abstract, which the check draws in for
-the SRAM because the kit has no layout of it. Every signal pin of
+The block is not signed off. Sign-off of ``marimba_stc_eco1`` ends open on
+the DRC item ``rule/M4.S.2``, as release 1.0 did, and signoff/pending lists
+the item for both configurations. The check draws the SRAM from its LEF
+abstract, because the kit has no layout of it, and every signal pin of
 ``fakeram7_2048x39`` starts 24 nm after the end of an M4 supply pin on the
-same track, at all eight SRAMs. No marker touches a shape of the block, and
-the router's own check of the final layout, with no marker, stands in for
-the item.
+same track, at all eight SRAMs. In release 1.0 all 278 markers lay between
+two such pins, and none touched a shape of the block. The ECO changes no
+SRAM and no pin.
+
+The count of rule/M4.S.2 markers of the release 1.1 run, the windows it
+drew and the markers that touch a shape of the block are in
+runs/release_1_1.rst and runs/drc_draws.rst.
+The router's own check of the release 1.1 layout found no marker
+(build/eco/flow/10_final.drc.rpt) and stands in for the item.

@@ -8,8 +8,9 @@ field that wraps sends a spill record to the wide-counter store in the
 bulk-memory partition. A slow register port on its own clock gives software
 the status, the parity error log and error injection.
 
-This document is what is seen at the ports and registers. It is written to
-verify from. The implementation is described in the Marimba-STC plan.
+This document is what is seen at the ports and registers of release 1.1. It
+is written to verify from. The implementation is described in the Marimba-STC
+plan.
 
 Ports
 -----
@@ -123,24 +124,27 @@ Responses of one bank leave in acceptance order. Bank 0 holds indices 0 to
 the response unit sends the one that reached it first. Responses that reach
 it in the same cycle leave in acceptance order when all of them were
 accepted within three cycles of one another. Otherwise their order is free,
-and the tag identifies each response.
+and the tag identifies each response. While a read-clear at the head of its
+bank's responses waits for spill records of its bank (see Read-clear
+ordering), no response of any bank leaves the block.
 
 Latency. A read or read-clear into an idle bank, with no earlier response
 waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
-acceptance edge, and never later than 10. A bank is idle when it has no
-queued or in-flight operation, its spill queue is empty and every one of its
-response credits has come back. Every bank is idle once the block has been sent
-no command for 256 cycles with ``resp_ready`` and ``spill_ready`` high
-throughout, because it holds at most 128 waiting reads and sends one
-response a cycle. In
-every other case the latency depends on
-the load and is not bounded by this document. The response port sends at
-most one response a cycle, so reads that meet there wait in turn.
+acceptance edge, and never later than 10. For a read-clear this also needs
+that no record of its bank waits in the block (see Read-clear ordering). A
+bank is idle when it has no queued or in-flight operation, its spill queue is
+empty and every one of its response credits has come back. Every bank is idle
+once the block has been sent no command for 256 cycles with ``resp_ready`` and
+``spill_ready`` high throughout, because it holds at most 128 waiting reads
+and sends one response a cycle. In every other case the latency depends on the
+load and is not bounded by this document. The response port sends at most one
+response a cycle, so reads that meet there wait in turn.
 
 A read or read-clear into an idle bank reaches the response unit before any
 response accepted on a later edge, also while ``resp_ready`` is low. Two sent
 in one beat to two idle banks, with no earlier response waiting, reach it in
-the same cycle and leave in slot order.
+the same cycle and leave in slot order, unless one of them is a read-clear
+that waits for records of its bank.
 
 Spill port
 ----------
@@ -170,25 +174,66 @@ The spill path holds nine records of one bank: four in the bank's own queue,
 four in the shared queue and one in the output register. If no record waits
 when ``spill_ready`` falls and only one bank makes records, that bank
 completes nine updates that wrap before an update at the head of its queue
-has to wait, so a read or read-clear sent to that bank right after the nine
-is answered while ``spill_ready`` stays low.
+has to wait, so a read sent to that bank right after the nine is answered
+while ``spill_ready`` stays low. A read-clear sent there instead is answered
+only after the nine records have been transferred.
 
 For every counter, the wide value is the number of records with that carry
 bit times 2^14 (packets) or 2^24 (bytes), plus the counter's current field.
 This equals the sum of every update accepted since the block's reset.
 
-The spill and response ports are not ordered with each other. A record made
-by an update accepted before a read-clear can leave after the read-clear's
-response, while ``spill_ready`` is low or while records of other banks are
-ahead of it. A wide-counter store that clears its copy on a read-clear
-response can therefore count that record against the new period. The block
-gives no way to tell such a record apart, and this is listed as an open
-finding in the Marimba-STC design review.
-
 When ``spill_ready`` is held low, the spill queues fill, the banks that would
 produce a record stop issuing updates, their command queues fill and
 ``cmd_ready`` falls. Nothing is lost. Reads and read-clears of a stopped bank
 wait behind its queued updates.
+
+Read-clear ordering
+-------------------
+
+Within one bank, the spill port and the response port are ordered around
+every read-clear:
+
+- A read-clear's response is transferred on a later edge than every record
+  of its bank made by an update accepted before the read-clear.
+- A record made by an update accepted after a read-clear of its bank is
+  transferred on a later edge than that read-clear's response.
+
+A wide-counter store that adds each record to its copy of the counter and
+clears the copy on a read-clear response therefore counts every update in
+the period in which it was accepted. Reads are not ordered with records, and
+records and responses of different banks are not ordered with each other.
+
+While a read-clear's response waits, because ``resp_ready`` is low or because
+earlier records of its bank have not been transferred, the later records of
+that bank wait in the block. They fill the bank's spill queue, the bank
+stops issuing updates and ``cmd_ready`` can fall, as when ``spill_ready`` is
+held low. Nothing is lost. While the read-clear waits for earlier records
+of its bank, the responses of every bank wait behind it, so that arrival
+order at the response unit still holds once it leaves.
+
+The device must keep ``spill_ready`` independent of ``resp_valid``, and
+``resp_ready`` independent of ``spill_valid``. The ordering then cannot
+deadlock, because a response never waits for a record that waits for a
+response.
+
+Latency. An update that wraps and a read-clear of the same counter, sent in
+one beat (update in slot 0) to an idle bank with no record or response waiting
+and with ``spill_ready`` and ``resp_ready`` high, leave as follows. The record
+is transferred first and the read-clear's response two cycles after it. The
+response is transferred 10 cycles after the acceptance edge, with the
+record at 8, and never later than 12. The 10-cycle bound of an idle bank
+therefore becomes 12 for this case. The two extra cycles are taken when the
+update waits for its read slot.
+
+The read-clear is held only at the response port, not when it is issued.
+The merge of Parity and the error log therefore still applies: a read-clear
+right behind an update of the same counter takes the updated value in
+flight, returns it without reading the stored word, and does not see an
+injection armed at that index.
+
+Release 1.0 does not order the two ports, so a record made before a
+read-clear can leave after its response and one made after it can leave
+before it.
 
 Parity and the error log
 ------------------------

@@ -381,3 +381,218 @@ run of the same comparison with the open timer on those views found the model is
 setup of ``reg_addr`` (SS) and 5.2 ps at the hold of ``cmd_valid`` (SS), and
 up to 1.3 ps optimistic on the early clock-to-output delays. The chip should
 allow 2 ps of hold margin at the block's outputs for this.
+
+Release 1.1: read-clear ordering
+--------------------------------
+
+Release 1.1 orders the spill port and the response port around every
+read-clear, bank by bank, as the Marimba-STC interface states in section
+Read-clear ordering. We hold the response at the hub and leave the issue
+alone, so the bank pipelines, their clock gates and the in-flight merge are
+those of release 1.0. The change adds ``stc_rc_order`` (instance
+``u_rc_order``) at the hub and touches ``stc_spill``, ``stc_response`` and
+``marimba_stc``.
+
+Where the rules are enforced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Rule A is enforced at the response queues. A read-clear's response waits
+  at the head of its bank's queue until every earlier record of the bank has
+  been transferred. The OR of the eight ``response_hold`` bits masks
+  ``head_valid`` of every bank in ``stc_response``, so no response leaves
+  while a read-clear waits (see Order among banks). A plain read is never
+  held.
+- Rule B is enforced at the spill queues. A record made after a read-clear
+  of its bank that is still outstanding waits at the head of the bank's spill
+  queue until that response has been transferred. ``record_hold[b]`` masks
+  ``bank_nonempty[b]`` in ``stc_spill``, so the hub round robin skips the
+  bank.
+
+Records in the hub FIFO and the spill output register are never held. They
+left their spill queue with no read-clear ahead of them, so they are older
+than every outstanding read-clear of their bank.
+
+Accounting
+~~~~~~~~~~
+
+=====================  =========  ==================================================
+register               flops      contents
+=====================  =========  ==================================================
+``outstanding[b]``     8 x 3      read-clears of bank b at the hub: +1 when one
+                                  enters the bank's response queue (stage 3,
+                                  ``bank_resp_valid[b]`` with ``read_clear``), -1
+                                  when one is transferred at the response port
+``ahead[b][s]``        8 x 4 x 3  ``outstanding[b]`` after this cycle's transfer,
+                                  taken when a record enters slot s of the bank's
+                                  spill queue, then -1 at every transfer of a
+                                  read-clear of bank b, not below 0
+``waiting[b][s]``      8 x 4      ``ahead[b][s]`` above 0, kept in a flop of its
+                                  own so that the round robin reads it without a
+                                  compare
+``earlier[b]``         8 x 4      records of bank b in the block made before its
+                                  oldest outstanding read-clear (every record of
+                                  the bank when none is outstanding): +1 for a
+                                  record made with ``outstanding`` at 0, -1 for a
+                                  record of the bank transferred at the spill
+                                  port, and the number of its records with
+                                  ``ahead`` at 1 when the oldest read-clear is
+                                  transferred
+``out_bank_q``         3          bank of the response in the output register,
+                                  from the one-hot ``resp_credit`` (high the cycle
+                                  after the pop)
+=====================  =========  ==================================================
+
+The holds are combinational on these registers and on release 1.0 registers:
+
+- ``record_hold[b]`` is high while the head record of bank b's spill queue
+  has ``ahead`` above 0 (``waiting`` of the head slot).
+- ``response_hold[b]`` is high while a read-clear is at the head of bank b's
+  response queue (the queue's count is not zero, since an empty queue's head
+  slot still holds an old response) and ``earlier[b]`` is above 0, or while the response output
+  register holds a read-clear of any bank that has not been transferred. The
+  second term stands in for an earlier read-clear of the same bank, whose
+  bank is decoded from ``resp_credit`` too late for this path. It costs one
+  cycle between two read-clears that leave back to back.
+
+``earlier`` keeps the hold off the hub FIFO. A first patch scanned the FIFO
+and the spill queue for records of the bank on every cycle, and its routed
+trial missed setup by 193 ps on the path from ``resp_credit`` through the
+hold and the oldest-first select to ``resp_data``. ``earlier`` is updated
+with ``spill_ready``, which only reaches its own flops, never the response
+output register.
+
+Three bits are enough for each read-clear count. At most five read-clears of one bank
+are outstanding, four in its response queue (``RESP_DEPTH``) and one in the
+output register. ``earlier`` reaches at most nine, the records that the
+spill path holds for one bank.
+
+All the accounting runs on the free-running ``clk`` and is reset by the hub
+reset. A flop on a bank's gated clock would miss the transfer that ends a
+read-clear when the bank has gone to sleep, which is the normal case when
+``resp_ready`` is low. Its count would then never fall, and the bank's
+records would be held for good.
+
+Transport
+~~~~~~~~~
+
+The bank's stage-3 outputs reach the hub queues as in release 1.0. A bank's
+stage 3 holds one operation and loads at most every other cycle, and an
+operation makes either a record or a response, so a record and a response of
+one bank never arrive in the same cycle. A record that enters its spill
+queue therefore takes ``outstanding`` after this cycle's transfer and needs
+no term for a read-clear arriving with it.
+
+Timing of the hold
+~~~~~~~~~~~~~~~~~~
+
+The holds do not use ``spill_ready``. A record transferred at edge t lets
+the read-clear leave its queue at t+1, and the response is transferred at
+t+2 with ``resp_ready`` high. An update that wraps and a read-clear of the
+same counter in one beat to an idle bank, with both ready inputs high, run
+as follows (A is the acceptance edge):
+
+=====  ==============================================================
+edge   what happens
+=====  ==============================================================
+A      beat accepted, update in slot 0, read-clear in slot 1
+A+2    update issues (A+3 when it waits for its read slot)
+A+4    read-clear issues and takes the update's value in flight
+A+5    record enters the bank's spill queue
+A+6    record enters the hub FIFO
+A+7    record enters the spill output register, read-clear's response
+       enters the response queue and is held
+A+8    record transferred
+A+9    read-clear leaves its queue
+A+10   read-clear's response transferred
+=====  ==============================================================
+
+Release 1.0 would transfer this response at A+9, so the ordering costs one
+cycle here. A read-clear into an idle bank with no record of its bank in
+the block is never held and keeps its 7 or 8 cycles. Holding the issue
+instead would have returned the response at about A+15 and lost the merge.
+
+Order among banks
+~~~~~~~~~~~~~~~~~
+
+The response unit picks the oldest waiting head by its arrival count, which
+is compared modulo 64 and is only valid while the waiting responses lie
+within 32 counts of each other. A held read-clear keeps the count it was
+stamped with. If responses of other banks could pass it, it would fall more
+than 32 counts behind while ``spill_ready`` is low, and three waiting heads
+could then form a cycle with no oldest one. The fallback finds no earliest
+head either, ``select`` is empty while ``head_valid`` is not, and the output
+register loads a response of zeros without popping a queue.
+
+A read-clear that must wait therefore stops every response queue, not only
+its own: ``head_valid`` of every bank is gated with the OR of the eight
+holds. No response leaves while it waits, the waiting responses stay within
+the bound of release 1.0 (at most 32, as with ``resp_ready`` low), and
+arrival order at the response unit holds when it leaves. The cost is that
+reads of other banks wait as well, for as long as the read-clear waits for
+records of its bank. Holding only the read-clear's own queue was the first
+patch, and the hazard was found by reading it before any run.
+
+Cost
+~~~~
+
+The figures are from the trial ECOs on the routed release 1.0 database
+(runs/eco_1_1.rst): run 6 at a09a644, on which the bounds below were set,
+and run 7 at 3a171e4, whose patch also gates the read-clear bit of an empty
+response queue (design review, finding 30).
+
+=================================  ==================  ==================
+item                               run 6               run 7
+=================================  ==================  ==================
+new flops, all on ``clk``          187                 187
+patch cells, flops included        1,560               1,583
+cells added (patch and repair)     2,223               2,349
+cells removed, resized, moved      0, 0, 0             0, 0, 0
+nets rerouted (sign-off count)     2,655               in runs/release_1_1.rst
+=================================  ==================  ==================
+
+Each bank has 3 + 12 + 4 + 4 new flops (``outstanding``, ``ahead``,
+``waiting``, ``earlier``) and ``out_bank_q`` adds 3, so 187 in all. The
+scan chains of ``clk`` hold 8,382 flops in release 1.0 and 8,569 with the
+change. A read-clear behind a wrapping update of the same counter in one
+beat is transferred 10 cycles after acceptance, with the record at 8 (bench
+run ``read_meet``).
+
+The configuration ``marimba_stc_eco1`` bounds the final run at 2,450 cells
+added and 2,920 nets rerouted, 10% above run 6. A run above either bound
+has grown the patch or its repair, and is read before it is accepted.
+
+ECO
+~~~
+
+The change is made as an ECO on the routed and filled release 1.0 database,
+by ``make eco`` (flow/eco1.tcl), not by a new run of the flow:
+
+- The patch logic (``stc_rc_order`` and the two holds) is synthesized on its
+  own, with the outputs of release 1.0 registers, the buffered
+  ``resp_ready`` and ``spill_ready`` and the empty nets of the queues as its
+  inputs (eco/stc_rc_order_eco.sv). eco/patch_edits.py hooks it to the
+  routed netlist. The only existing pins that move are the loads of the
+  eight response empty nets and those loads of the eight spill empty nets
+  that choose the hub's bank; the spill stop of the banks reads the same
+  nets and keeps them. Whole fan-in cones are not replaced, so the queue
+  head multiplexers and the signed-off worst path (bank 7's queue read
+  pointer to its count) keep their cells.
+- New cells are placed at the mean of the pins they connect to and
+  legalized with every release 1.0 cell fixed. The fill is lifted for that
+  and put back in its old places, except where a new cell now stands (10,122
+  fill cells in run 7).
+- The new flops are scan flops, each clocked from the nearest leaf net of
+  the free-running ``clk`` tree (a leaf reached from the ``clk`` port
+  through buffers and inverters only, four new flops a leaf at most), and
+  each joins the ``clk`` chain whose flop is nearest, with a share of 24
+  flops a chain. The chains then hold 1,066 to 1,072 flops.
+- Repair of slew, load, setup and hold works with every release 1.0 cell
+  and every untouched net held and fixed, so it buffers the touched nets
+  and sizes only new cells. The router shifts cells that stand in its way,
+  so every release 1.0 cell is fixed while it runs too.
+- Routing is incremental: the wires of every net whose pins changed are
+  taken out and routed again, with no router violation in the trial.
+- Equivalence of the ECO netlist with the synthesis of the patched RTL,
+  clocks and clock gates included, proves the patch (sign-off ``equiv`` and
+  ``rtl``, and the project's equivalence step). The full sign-off then runs
+  on the ECO database.
