@@ -152,3 +152,21 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - -56.3 ps at global route, no overflow error
      - 0 router markers, 278 M4.S.2 between SRAM pins; IR 2.39%
      - cells 6,503.7, core 61,956, die 351,631
+   * - eco_trial_1 to eco_trial_7 (record: eco_1_1)
+     - working tree from 7a78c48 to 3a171e4, ``make eco`` on the release 1.0 database
+     - ECO stage, routed; trial 6 and 7 to sign-off
+     - -193.5 (trial 1) to met (trials 4 to 7), flow's own, func SS
+     - 0 in trials 4 to 7
+     - 0
+     - incremental route, no overflow
+     - 0 router markers in every trial
+     - 1,412 to 2,349 cells added, 0 release 1.0 cells moved from trial 5 on
+   * - release_1_1 (record: release_1_1)
+     - 16a59e0, clean checkout beside the locked limits, ``make signoff``
+     - release 1.0 and ECO to GDS and views, own checks, full sign-off
+     - +37.9 (sign-off, func SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - no overflow error
+     - see the record; IR 2.44% VDD, 1.90% VSS
+     - 44,767 cells without taps and fill, core 61,956, die 351,631

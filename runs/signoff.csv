@@ -14,3 +14,19 @@ marimba_stc,setup_slack_ns,0.04785
 marimba_stc,synth_cells,34711
 marimba_stc,timed_endpoints,34896
 marimba_stc,wire_length_um,753029
+marimba_stc_eco1,bench_cycles,27131
+marimba_stc_eco1,bench_mixed_updates_per_cycle,1.6
+marimba_stc_eco1,bench_updates_per_cycle,2
+marimba_stc_eco1,cell_area_um2,6769.1
+marimba_stc_eco1,core_area_um2,61955.8
+marimba_stc_eco1,die_area_um2,351631
+marimba_stc_eco1,excepted_endpoints,152
+marimba_stc_eco1,exceptions,14
+marimba_stc_eco1,hold_slack_ns,0.008386
+marimba_stc_eco1,max_delays_ns,1
+marimba_stc_eco1,period_ns,1
+marimba_stc_eco1,power_mw,61.3342
+marimba_stc_eco1,setup_slack_ns,0.037921
+marimba_stc_eco1,synth_cells,35749
+marimba_stc_eco1,timed_endpoints,35644
+marimba_stc_eco1,wire_length_um,796791

@@ -1,0 +1,124 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 16a59e0. We ran ``make signoff THREADS=8
+SIGNOFF_ARGS="-j 8 --record"`` once on a clean clone of it, placed beside
+the locked limits so that the lock check compares them. The run rebuilt
+release 1.0 from synthesis to GDS and views, then the ECO database, its GDS,
+picture and views, the feed points, the patch equivalence, both benches on
+broken RTL, the pin table, the project's checks on the ECO database and the
+full sign-off of ``marimba_stc_eco1``.
+
+Both final DEFs equal, byte for byte, those of the working tree: release
+1.0's that of the release 1.0 run (md5 01f47057...), and the ECO's that of
+the working build of 3a171e4 (md5 b702b6fe...), from which the integration
+notes take their figures. Release 1.0 reached its final layout 11 minutes
+after the start, and the ECO database with its hand-off 22 minutes later.
+
+Verdict: ``SIGNOFF OPEN marimba_stc_eco1``, 28 checks passed, DRC open on
+its pending row, exit 0 of ``make signoff``, in 6,412 s (107 minutes, of
+which the drc check took 67). The record check wrote the 16 main figures
+of ``marimba_stc_eco1`` to runs/signoff.csv (``--record``), so it compared
+nothing in this run. The design is not signed off.
+
+The project's checks
+--------------------
+
+::
+
+    feed points: VDD 402, VSS 400
+    eqcheck of the patch netlist: EQUIVALENT (exit 0), mode replace, 4 ticks of clk with hub_rst=1
+    test=clear_order:seed=3 fails, as it must: ... 103 out of order
+    test=spill_stall:seed=3 fails, as it must: ... 175 out of order
+    test=backpressure:seed=4 fails, as it must: ... 4 out of order
+    test=read_meet:seed=5 fails, as it must: ... bank 0: a read into idle bank 1 was not answered in 200 cycles ...
+    pin table: 240 signal pins (north 116, south 18, west 106, east 0), all 240 in flow/pin_order.cfg in order; 401 supply straps
+    CHECK scan-shift PASS 9 of 9 chains, 8642 flops, 256 bits each
+    CHECK reset-xcheck PASS 0 unknown or nonzero samples (rtl and netlist)
+    CHECK skew PASS worst 50.0 ps (clk at SS), limit 80 ps
+    CHECK vt-share PASS SLVT 6092 of 44767 cells, 13.61% (limit 32%) in 10_final.v
+    CHECK utilization PASS floorplan 2_1_floorplan: core 52.00%, outline 9.16%, ratio 12.000:1; layout 10_final: core 55.14%, outline 9.72%, ratio 12.000:1
+    CHECK rule-report PASS trunks PASS (0 of 76 trunks below M5); padding PASS (0 of 21825); reserved PASS (0 block shapes on reserved tracks of M6 M7); abstract PASS (0 obstructions on reserved tracks, 0 east of the rows on unused layers)
+    CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+
+Sign-off of marimba_stc_eco1
+----------------------------
+
+Every check but drc ended within the first 36 minutes, each as below.
+
+===========  ============  ==========================================================
+check        result        figures and notes
+===========  ============  ==========================================================
+lock         2 of 2        locked RTL, bench and limits unchanged
+design       14 of 14
+bench        16 of 16      12 runs; updates per cycle 2.0 in the workload run
+coverage     3 of 3        100% of lines and branches
+mutants      2 of 2        100% of all and of control mutants
+gatesim      24 of 24      12 runs on the synthesis and on the final netlist
+size         2 of 2        35,739 cells synthesized
+structure    7 of 7
+crossings    9 of 9
+equiv        6 of 6        final netlist against the synthesis of the patched RTL
+rtl          6 of 6        final netlist against the patched RTL
+frozen       5 of 5        ports, pins, pin order, outline, placement of release 1.0
+placement    4 of 4
+macros       7 of 7
+grid         7 of 7
+routing      6 of 6
+lvs          7 of 7        traced, asap7 has no deck
+slack        36 of 36      func SS setup +37.9 ps, FF hold +8.4 ps; shift SS setup
+                           +580.1 ps; output setup +148.8 ps (``spill_data[13]``),
+                           output hold +47.8 ps (``scan_out[8]``)
+electrical   13 of 13
+corners      11 of 11
+parasitics   3 of 3
+clocks       16 of 16
+sdc          23 of 23
+constrained  19 of 19
+exceptions   3 of 3
+ir           2 of 2        VDD 2.44% (17.1 mV), VSS 1.90% (13.3 mV)
+power        4 of 4        61.33 mW at TT, 41.39 mW of it SRAM (estimate)
+antenna      N/A           the kit has no antenna rules
+rebuilt      N/A           no committed view is listed
+drc          open          228 M4.S.2 markers between SRAM abstract pins in 742 of
+                           3,708 windows, no other rule beyond the 16 stock ones
+                           (120,784 stock markers); pending row
+===========  ============  ==========================================================
+
+The frozen check counted 2,349 cells added and 0 removed, resized or moved,
+and 2,872 nets rerouted, within the goals of 2,450 and 2,920 (goals 4 of 4).
+The clocks check gave a skew of 52.4 ps and a slew of 34.5 ps. The bench
+ran the workload in 27,131 cycles at 2.0 updates a cycle, and the mixed
+workload with read-clears at 1.6.
+
+Timing and drop against release 1.0
+-----------------------------------
+
+=========================  ===============  ===============
+figure                     release 1.0      release 1.1
+=========================  ===============  ===============
+setup, func, SS            +47.9 ps         +37.9 ps
+hold, FF                   +8.7 ps          +8.4 ps
+output setup, SS           +206.4 ps        +148.8 ps
+output hold, FF            +47.8 ps         +47.8 ps
+skew check, SS             49.9 ps          50.0 ps
+static drop, VDD           2.39%            2.44%
+static drop, VSS           1.91%            1.90%
+cells without taps, fill   42,418           44,767
+SLVT share                 11.39%           13.61%
+core utilization, routed   54.71%           55.14%
+=========================  ===============  ===============
+
+The worst setup path is still on the hub's round robin, from
+``u_spill.bank_count[19]`` to ``u_spill.hub_storage[3][5]``, now through
+the spill empty net that the patch gates. The worst hold is on a scan link
+between two of the new flops. We have not traced why the output setup slack
+of ``spill_data[13]`` fell by 57.6 ps.
+
+Release bars
+------------
+
+``signoff run --release`` was started on the same build beside the run
+above and stopped during its drc check, to give that run the cores. Before
+it stopped, 26 checks had passed and antenna and rebuilt were N/A, as above.
+With the M4.S.2 row open it cannot pass the release bars.
