@@ -12,14 +12,17 @@ of the working tree at 3a171e4, on which the two extra seeds ran, equals
 that of the release 1.1 run byte for byte (md5 b702b6fe...). Only the
 release run's draw finished, in 67 minutes:
 
-=================================  ======  ==================  ======================  ==================
-draw                               seed    cores               windows checked of 742  stopped
-=================================  ======  ==================  ======================  ==================
-release 1.1 run (``make signoff``)  default 8                   742                     finished
-working tree, full sign-off        default 8                   465                     for the next ECO run
-extra draw                         2       3                   61                      to free the cores
-extra draw                         3       3                   62                      to free the cores
-=================================  ======  ==================  ======================  ==================
+===================================  =======  =====  ======================  ==================
+draw                                 seed     cores  windows checked of 742  ended
+===================================  =======  =====  ======================  ==================
+release 1.1 run (``make signoff``)   default  8      742                     finished
+working tree, full sign-off          default  8      465                     stopped for the
+                                                                             next ECO run
+extra draw                           2        3      61                      stopped to free
+                                                                             the cores
+extra draw                           3        3      62                      stopped to free
+                                                                             the cores
+===================================  =======  =====  ======================  ==================
 
 A stopped run gives no verdict of the drc check. Its windows' marker files
 still hold the deck's raw markers, before sign-off sets aside the rules that
