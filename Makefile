@@ -225,6 +225,20 @@ clock-insertion:
 	done; \
 	grep -h "^[A-Z][A-Z] " $(CLOCK_INSERTION_DIR)/clock-insertion.rpt 2>/dev/null | grep -v " sram "; exit $$status
 
+# PORT PATHS
+# The setup path to each port in PATH_PORTS at PATH_CORNER, from the views in
+# PATH_VIEW_DIR (release 1.0's by default, $(ECO_DIR)/flow/views for the ECO).
+# A trace for the record, not a check.
+PATH_VIEW_DIR ?= $(VIEW_DIR)
+PATH_CORNER   ?= SS
+PATH_PORTS    ?= spill_data[13]
+
+.PHONY: port-paths
+port-paths:
+	@PATH_LIB_FILES="$(call view_libs,$(PATH_CORNER))" PATH_NETLIST=$(PATH_VIEW_DIR)/$(DESIGN_NAME).v \
+	  PATH_SPEF=$(PATH_VIEW_DIR)/$(DESIGN_NAME)_$(PATH_CORNER).spef PATH_SDC=$(FUNC_SDC) \
+	  PATH_PORTS="$(PATH_PORTS)" $(openroad_run) scripts/port_paths.tcl
+
 # SIGN-OFF
 # From a clean checkout to release 1.0's GDS and views, then the ECO database
 # of release 1.1 built from it, its project checks and the full sign-off run
