@@ -112,8 +112,35 @@ core utilization, routed   54.71%           55.14%
 The worst setup path is still on the hub's round robin, from
 ``u_spill.bank_count[19]`` to ``u_spill.hub_storage[3][5]``, now through
 the spill empty net that the patch gates. The worst hold is on a scan link
-between two of the new flops. We have not traced why the output setup slack
-of ``spill_data[13]`` fell by 57.6 ps.
+between two of the new flops.
+
+The output setup slack of ``spill_data[13]`` fell by 57.6 ps. After the
+release run, ``make port-paths`` (scripts/port_paths.tcl, added after the
+release commit) traced the path at SS on the hand-off views of both
+databases of that run (views/ of the 1.0 build and of the ECO build, their
+netlists and SS SPEF). Its slacks are not sign-off's, because the session
+reads the SDC before the clocks are propagated; the change between the two
+databases is 60.1 ps, near sign-off's 57.6 ps:
+
+================================  ==========  ==========  ======
+stage of the path                 1.0         1.1         change
+================================  ==========  ==========  ======
+clock to the register             317.9 ps    325.3 ps    +7.4
+register output (QN)              66.4 ps     107.7 ps    +41.3
+QN fanout, load, slew             2, 1.4 fF,  7, 7.6 fF,
+                                  31.1 ps     103.2 ps
+four stages to the port           147.8 ps    159.2 ps    +11.4
+================================  ==========  ==========  ======
+
+``spill_data[13]`` is the top bit of the bank field of a spill record, and
+the patch reads the bank from the inverting outputs of the three
+``u_spill.spill_data[13:11]`` registers. The five patch gates that read
+bit 13 load the release 1.0 SDFHx1 directly, which raises its output slew
+from 31 to 103 ps and makes the rising edge the worst one, and the clock
+reaches the register 7.4 ps later than in 1.0. Bits 11 and 12 lost less for the same reason
+(fanout 3 to 5 and 2 to 3). A buffer between each tapped register output
+and the patch would take the load off the port path; the release keeps
+148.8 ps of slack, so no change was made.
 
 Release bars
 ------------
