@@ -168,5 +168,23 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0
      - +8.4 (sign-off, FF)
      - no overflow error
-     - see the record; IR 2.44% VDD, 1.90% VSS
+     - 228 M4.S.2 between SRAM pins in 742 windows; IR 2.44% VDD, 1.90% VSS
      - 44,767 cells without taps and fill, core 61,956, die 351,631
+   * - release_1_1_bars (record: release_1_1)
+     - build of release_1_1, ``signoff run --release``
+     - release bars: SIGNOFF FAIL, 29 passed, drc failed on its open row
+     - +37.9 (sign-off, func SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - not rerun
+     - 228 M4.S.2 between SRAM pins, the same 742 windows
+     - figures equal to release_1_1 (record check 18 of 18)
+   * - drc_seed_2, drc_seed_3 (record: drc_draws)
+     - build of release_1_1, ``signoff run --only drc --seed 2`` and ``--seed 3``
+     - DRC draws of 742 windows each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 260 and 234 M4.S.2 between SRAM pins, no other rule beyond stock; 1,510 windows drawn by the three seeds
+     - not run

@@ -1,50 +1,68 @@
 DRC draws of release 1.1
 ========================
 
-Each run of the sign-off DRC cuts the die into 3,708 windows of 10 um and
-draws 742 of them, a fifth, favouring windows with wires. A run then checks
-every drawn window with the kit's deck, one window to a core. On release
-1.1 a window took one to two minutes of one core, so one draw takes about
-three hours on 8 cores.
+Each run of the sign-off DRC cuts the die into 3,708 windows of 10 um (206
+columns by 18 rows) and draws 742 of them, a fifth, favouring windows with
+wires. It then checks every drawn window with the kit's deck, one window to
+a core, and fails on each rule that stock blocks do not break.
 
-Four draws were started on the release 1.1 database. The ECO's final DEF
-of the working tree at 3a171e4, on which the two extra seeds ran, equals
-that of the release 1.1 run byte for byte (md5 b702b6fe...). Only the
-release run's draw finished, in 67 minutes:
+All draws below ran on the build of the release 1.1 run (runs/release_1_1.rst:
+the clean clone of 16a59e0 beside the locked limits), whose ECO DEF equals
+that of the working tree byte for byte (md5 b702b6fe...). The two extra
+seeds ran side by side with the ``--release`` run, 4 cores each:
 
-===================================  =======  =====  ======================  ==================
-draw                                 seed     cores  windows checked of 742  ended
-===================================  =======  =====  ======================  ==================
-release 1.1 run (``make signoff``)   default  8      742                     finished
-working tree, full sign-off          default  8      465                     stopped for the
-                                                                             next ECO run
-extra draw                           2        3      61                      stopped to free
-                                                                             the cores
-extra draw                           3        3      62                      stopped to free
-                                                                             the cores
-===================================  =======  =====  ======================  ==================
+::
 
-A stopped run gives no verdict of the drc check. Its windows' marker files
-still hold the deck's raw markers, before sign-off sets aside the rules that
-stock blocks break. In the checked windows of the two extra draws the
-categories were the same, with these counts (seed 2, seed 3):
+    signoff run signoff/marimba_stc_eco1.toml --only drc --seed 2 -j 4 --out build/drc_seed2
+    signoff run signoff/marimba_stc_eco1.toml --only drc --seed 3 -j 4 --out build/drc_seed3
 
-- V5.M6.AUX.2 (17,063 and 17,372), M8.W.2 (4,950 and 5,040), LIG.S.4-5
-  (4,378 and 4,422), M4.S.5 (2,954 and 3,022), V4.M5.AUX.2 and V7.M8.AUX.2
-  (2,475 and 2,520 each), M5.S.5 (984 and 1,008), GATE.S.1 (737 and 748),
-  M8.S.8 (463 and 469), M8.S.6 (97 and 99), GCUT.AUX.1 (66 and 67), and
-  markers with no category (4,418 and 4,347).
+==============================  =======  =====  ========  =====================  =============
+draw                            seed     cores  time      rules beyond stock     stock markers
+==============================  =======  =====  ========  =====================  =============
+release run (``make signoff``)  default  8      4,002 s   M4.S.2: 228            120,784
+``signoff run --release``       default  7      4,832 s   M4.S.2: 228            120,784
+extra draw                      2        4      5,981 s   M4.S.2: 260            122,542
+extra draw                      3        4      5,936 s   M4.S.2: 234            120,478
+==============================  =======  =====  ========  =====================  =============
 
-The working tree's draw of the default seed also had M4.S.3 (622) in its
-465 windows. We have not sorted these into stock and other rules, since
-that is the check's own work, so this record does not say which rules the
-stopped draws found beyond the stock ones.
+Each draw ended with the drc check open on its pending row: ``rule/M4.S.2``
+failed, and the deck, ``gds/wires`` and ``gds/cells`` passed. No draw found a
+rule beyond the stock ones other than M4.S.2. Every M4.S.2 marker of the four
+draws lies on one of eight vertical lines, at x = 34, 47, 90, 103, 272, 285,
+328 and 341 um (the marker's centre, from drc/violations.txt of each run),
+the M4 pin edges of the eight SRAMs, where each signal pin of the
+``fakeram7_2048x39`` abstract starts 24 nm after the end of an M4 supply pin
+on the same track.
 
-The release run's draw found one rule beyond the 16 that stock blocks
-break: 228 markers of M4.S.2 (minimum horizontal spacing of M4, 40 nm),
-all on eight vertical lines (x = 34, 47, 90, 103, 272, 285, 328 and 341
-um, drc/violations.txt of the run), the M4 pin edges of the eight SRAMs,
-against 278 in release 1.0's draw. The 120,784 markers of the stock rules are not judged. So on
-release 1.1 one draw of 742 windows is judged, and the two further draws
-that the release asks for are still to be run (about 70 minutes each on 8
-cores when the machine is otherwise idle). This item stays open.
+The markers of the stock rules, which the check does not judge, by rule
+(release run, seed 2, seed 3): V5.M6.AUX.2 (53,307, 52,218, 51,937), M8.W.2
+(20,952, 22,045, 21,381), V7.M8.AUX.2 (10,398, 10,963, 10,649), V4.M5.AUX.2
+(10,392, 10,957, 10,648), M1.S.2 (7,957, 8,181, 8,005), LIG.S.4-5 (7,933,
+8,165, 7,967), M4.S.5 (4,416, 4,420, 4,386), M8.S.8 (2,363, 2,468, 2,393),
+M5.S.5 (1,989, 1,929, 1,959), M4.S.3 (464, 524, 491), M8.S.6 (332, 368,
+357), GATE.S.1 (242, 264, 264), M4.S.4 (27, 23, 25), V0.S.1 (8, 8, 10),
+V1.S.4 (1, 6, 3) and GATE.ACTIVE.S.4 (3, 3, 3).
+
+Windows covered
+---------------
+
+``python3 scripts/drc_windows.py`` on the four drc folders compares the
+windows' GDS cuts (header dates left out) and reads each run's report:
+
+===========================================  =======
+windows                                      count
+===========================================  =======
+drawn by the release run                     742
+drawn by the ``--release`` run               742, the same windows
+shared by the release run and seed 2         315
+shared by the release run and seed 3         307
+shared by seed 2 and seed 3                  317
+drawn by all three seeds                     223
+drawn by at least one of the three seeds     1,510
+die                                          3,708
+===========================================  =======
+
+So the DRC deck has checked 1,510 of the 3,708 windows of release 1.1 (41%),
+and 2,198 windows were drawn by none of the three seeds. The draw favours
+windows with wires, so the windows left out are likely those with fewer
+wires; we did not count how many of them hold signal wires.

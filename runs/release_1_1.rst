@@ -145,7 +145,28 @@ and the patch would take the load off the port path; the release keeps
 Release bars
 ------------
 
-``signoff run --release`` was started on the same build beside the run
-above and stopped during its drc check, to give that run the cores. Before
-it stopped, 26 checks had passed and antenna and rebuilt were N/A, as above.
-With the M4.S.2 row open it cannot pass the release bars.
+``signoff run signoff/marimba_stc_eco1.toml --release -j 7 --out
+build/signoff_release`` ran once on the build of the run above (the clean
+clone of 16a59e0 beside the locked limits), side by side with the two
+extra DRC draws of runs/drc_draws.rst (4 cores each), in 4,857 s:
+
+::
+
+    SIGNOFF FAIL marimba_stc_eco1 (not signed off): 29 passed; failed: drc;
+    not applicable: antenna, rebuilt, levels, faults
+    FAIL  drc  3 of 4 items passed, 4832 s
+          fail rule/M4.S.2: 228 of 'Min. horizontal spacing between M4 : 40nm'
+          [open: tool: ...]
+          note: the deck ran on 742 of the die's 3708 windows
+          note: 120784 markers lie in 16 rules that stock blocks break too
+    PASS  record  18 of 18 items passed
+    PASS  goals    4 of 4 items passed
+
+Under the release bars an open item fails, so the M4.S.2 row that the run
+above carried as open fails the run: the release bars are not met, and
+release 1.1 is not signed off. Every other check passed with the same
+figures as the run above (setup +37.9 ps, hold +8.4 ps, power 61.33 mW,
+2 updates a cycle in 27,131 cycles), and the record check compared its 18
+figures with those that the run above wrote to runs/signoff.csv. Its drc
+draw is the same 742 windows as the run above, with the same markers
+(runs/drc_draws.rst).
