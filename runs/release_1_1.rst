@@ -27,7 +27,7 @@ The project's checks
 ::
 
     feed points: VDD 402, VSS 400
-    eqcheck of the patch netlist: EQUIVALENT (exit 0), mode replace, 4 ticks of clk with hub_rst=1
+    equivalence of the patch netlist: equivalent (exit 0), after 4 ticks of clk with hub_rst=1
     test=clear_order:seed=3 fails, as it must: ... 103 out of order
     test=spill_stall:seed=3 fails, as it must: ... 175 out of order
     test=backpressure:seed=4 fails, as it must: ... 4 out of order
@@ -174,33 +174,34 @@ Equivalence of the whole ECO netlist
 ------------------------------------
 
 Sign-off's equiv and rtl checks prove the ECO netlist against the patched
-RTL (8,668 registers, both runs above). The project's eqcheck step proves
-the patch netlist against its RTL (``make eco-equivalence``); on the whole
-ECO netlist it ended undecided (exit 2) after 2,508 s in the working tree.
-After the release, four more eqcheck runs looked for the cause, each with
-the job that ``make equivalence-of`` writes, a budget of 3,000 s and the
-release run's netlists:
+RTL (8,668 registers, both runs above). The project's equivalence step
+proves the patch netlist against its RTL (``make eco-equivalence``); on the
+whole ECO netlist the equivalence checker ended undecided (exit 2) after
+2,508 s in the working tree. After the release, four more runs of the
+checker looked for the cause, each with the job that ``make
+equivalence-of`` writes, a budget of 3,000 s and the release run's
+netlists (the settings of each are in tools/README.rst, section Notes):
 
 - the ECO's 10_final.v, with hints from the release 1.0 synthesis, the
-  patch and the patched-RTL synthesis; 2 threads: undecided (exit 2) after
-  2,433 s;
-- the same with ``cloned_gates: allow``; 2 threads: undecided after
+  patch and the patched-RTL synthesis; 2 threads: undecided after 2,433 s;
+- the same, with copies of clock gates allowed; 2 threads: undecided after
   2,299 s;
 - the ECO's 10_final.v, with hints from the release 1.0 synthesis and the
-  patch, ``cloned_gates: allow`` and ``clock_gates: as_enables``; 4
-  threads: undecided after 2,115 s;
+  patch, copies of clock gates allowed and library clock gates read as
+  enables; 4 threads: undecided after 2,115 s;
 - release 1.0's 10_final.v against the release 1.0 RTL, the job of
   ``make equivalence-of`` unchanged; 4 threads: undecided after 2,128 s.
 
 All four end with the same diagnosis: the clock gates ``sram_clock_3_gate``
-and ``sram_clock_4_gate`` have no partner, and 7,745 to 7,786 registers of the
-reference stay unpaired. Those two gates are the copies of
-the bank clock gates, with the same enable net, that the clock tree step of
-release 1.0 puts on the free-running tree to clock the SRAMs of banks 3 and
-4 (flow/cts.tcl, its log: "through a copy of its gate"), so release 1.0's own
-final netlist stops eqcheck the same way, while its placed netlist proves in
-22 s (``make equivalence``). This points to the final netlist's clock
-structure rather than the patch as what stops eqcheck; it is not proved. A
-paired-register job could not be run: the reference leaves unknown values,
-and eqcheck allows ``golden_x: dont_care`` only with free registers. The
-whole ECO netlist is proved only by sign-off's equiv and rtl checks.
+and ``sram_clock_4_gate`` have no partner, and 7,745 to 7,786 registers of
+the reference stay unpaired. Those two gates are the copies of the bank
+clock gates, with the same enable net, that the clock tree step of release
+1.0 puts on the free-running tree to clock the SRAMs of banks 3 and 4
+(flow/cts.tcl; its log says "through a copy of its gate"), so release 1.0's
+own final netlist stops the checker the same way, while its placed netlist
+proves in 22 s (``make equivalence``). This points to the final netlist's
+clock structure rather than the patch as what stops the checker; it is not
+proved. A job that pairs registers one to one could not be run: the
+reference leaves unknown values, which the checker takes as free only with
+free registers. The whole ECO netlist is proved only by sign-off's equiv and
+rtl checks.
