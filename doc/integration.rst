@@ -440,11 +440,16 @@ the item for both configurations. The check draws the SRAM from its LEF
 abstract, because the kit has no layout of it, and every signal pin of
 ``fakeram7_2048x39`` starts 24 nm after the end of an M4 supply pin on the
 same track, at all eight SRAMs. In release 1.0 all 278 markers lay between
-two such pins, and none touched a shape of the block. The ECO changes no
-SRAM and no pin.
+two such pins. Each marker is an edge of zero width, and they come in pairs
+24 nm apart: the end of the supply pin and the start of the signal pin. The
+block's M4 wire onto the signal pin starts at the same place, so one edge
+of each pair also lies on a block wire (139 of the 278 in release 1.0);
+earlier versions of these notes said that no marker touched a shape of the
+block, which was wrong. No block shape makes a gap that the two pins do not
+already make. The ECO changes no SRAM and no pin.
 
-The count of rule/M4.S.2 markers of the release 1.1 run, the windows it
-drew and the markers that touch a shape of the block are in
+The count of rule/M4.S.2 markers of the release 1.1 run and of two further
+draws, the windows they drew and the markers on a block wire are in
 runs/release_1_1.rst and runs/drc_draws.rst.
 The router's own check of the release 1.1 layout found no marker
 (build/eco/flow/10_final.drc.rpt) and stands in for the item.

@@ -34,6 +34,23 @@ the M4 pin edges of the eight SRAMs, where each signal pin of the
 ``fakeram7_2048x39`` abstract starts 24 nm after the end of an M4 supply pin
 on the same track.
 
+Each M4.S.2 marker is an edge of zero width, and they come in pairs 24 nm
+apart on one line: the end of the supply pin and the start of the signal
+pin. ``scripts/marker_edges.py --layer 40/0 --rule M4.S.2 --macro fakeram``
+on the flow's GDS (the SRAM an empty cell there) finds one edge of every
+pair within 1 nm of a block M4 shape: the wire onto the signal pin, which
+starts where the pin starts. That is 114 of 228 markers in the release run
+and in the ``--release`` run, 130 of 260 for seed 2, 117 of 234 for seed
+3, and 139 of 278 in release 1.0's draw (its layout, DEF md5 01f47057...,
+and the markers of its release run). In every pair the other edge touches
+no block shape. Checked against the LEF for one pair (x = 272.732 and
+272.756 um, y = 156.96 um: ``addr_in[8]`` of an SRAM placed FN, whose pin
+spans 272.756 to 272.780 um), the other edge is the end of the VDD strap
+and the block's wire runs from 272.756 um outwards, so the block's wire
+makes no gap that the two pins do not already make. Release 1.0's notes
+said that no marker touched a shape of the block; that was wrong by this
+count.
+
 The markers of the stock rules, which the check does not judge, by rule
 (release run, seed 2, seed 3): V5.M6.AUX.2 (53,307, 52,218, 51,937), M8.W.2
 (20,952, 22,045, 21,381), V7.M8.AUX.2 (10,398, 10,963, 10,649), V4.M5.AUX.2
