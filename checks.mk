@@ -293,8 +293,9 @@ views-readback:
 	$(call run_views_readback,$(CHECK_BUILD)/views,$(CHECKS_DIR)/views_readback,$(CHECKS_DIR)/views-readback.rpt,views-readback)
 
 # A copy of the views in which the SS SPEF has lost the parasitics of the
-# resp_valid net and the SS model's setup of cmd_valid is 100 ps late. The
-# other files are links to the originals.
+# resp_valid net, the SS model's setup of cmd_valid is 100 ps late and its
+# rising clock-to-output arcs of spill_data[3] are 30 ps late. The other
+# files are links to the originals.
 VIEWS_CASE = $(CHECKS_DIR)/views_case
 
 views-readback-broken:
@@ -304,11 +305,15 @@ views-readback-broken:
 	@awk -v net=resp_valid -f tests/cases/views_breaks.awk $(CHECK_BUILD)/views/$(DESIGN_NAME)_SS.spef \
 	  > $(VIEWS_CASE)/$(DESIGN_NAME)_SS.spef
 	@awk -v pin=cmd_valid -v shift=100 -f tests/cases/views_breaks.awk $(CHECK_BUILD)/views/$(DESIGN_NAME)_SS.lib \
-	  > $(VIEWS_CASE)/$(DESIGN_NAME)_SS.lib
+	  > $(VIEWS_CASE)/$(DESIGN_NAME)_SS.setup.lib
+	@awk -v 'out=spill_data[3]' -v shift=30 -f tests/cases/views_breaks.awk $(VIEWS_CASE)/$(DESIGN_NAME)_SS.setup.lib \
+	  > $(VIEWS_CASE)/$(DESIGN_NAME)_SS.lib && rm $(VIEWS_CASE)/$(DESIGN_NAME)_SS.setup.lib
 	$(call run_views_readback,$(VIEWS_CASE),$(CHECKS_DIR)/views_readback_broken,$(CHECKS_DIR)/views-readback-broken.rpt,views-readback-broken) \
-	  && { echo "views-readback passed views with a lost net and a shifted setup"; exit 1; } \
+	  && { echo "views-readback passed views with a lost net, a shifted setup and a shifted output arc"; exit 1; } \
 	  || { grep -q "resp_valid (unannotated" $(CHECKS_DIR)/views-readback-broken.rpt \
 	       || { echo "views-readback failed, but not on the unannotated net resp_valid"; exit 1; }; \
 	       grep -q "cmd_valid setup rise: model" $(CHECKS_DIR)/views-readback-broken.rpt \
-	       || { echo "views-readback failed, but not on the setup of cmd_valid"; exit 1; }; }
-	@echo "views-readback fails on the lost net and the shifted setup, as it must"
+	       || { echo "views-readback failed, but not on the setup of cmd_valid"; exit 1; }; \
+	       grep -q "spill_data\[3\] max rise: model" $(CHECKS_DIR)/views-readback-broken.rpt \
+	       || { echo "views-readback failed, but not on the output arc of spill_data[3]"; exit 1; }; }
+	@echo "views-readback fails on the lost net, the shifted setup and the shifted output arc, as it must"

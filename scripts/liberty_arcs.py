@@ -229,6 +229,10 @@ def flat_values(path):
     return values, loads, slews, faults
 
 
+def name_is_output(keys):
+    return any(key[2] in ("max", "min") for key in keys)
+
+
 def compare(args):
     faults = []
     try:
@@ -256,13 +260,22 @@ def compare(args):
             faults.append(f"{args.corner} {' '.join(key)}: arc in the model, no path in flat timing")
         for key in sorted(flat_keys - model_keys):
             faults.append(f"{args.corner} {' '.join(key)}: path in flat timing, no arc in the model")
+        # An output arc is read at the flat net load of the port: the block's
+        # own wire, which the model carries as the pin's capacitance, and the
+        # SDC's set_load. A top counts the model pin's capacitance into the
+        # net it drives, so it reads the arc at that same total; adding the
+        # pin's capacitance to the flat load again counts the block's wire
+        # twice. A model pin larger than the flat load is a fault.
+        if name_is_output(model_keys) and capacitance[port] > loads.get(port, 0.0) + 0.01:
+            faults.append(f"{args.corner} {port}: model pin capacitance {capacitance[port]:.4f} fF "
+                          f"above the flat net load {loads.get(port, 0.0):.4f} fF")
         for key in sorted(model_keys & flat_keys):
             name, clock, kind, edge = key
             point = {
                 "related_pin_transition": slews.get(clock, 0.0),
                 "input_net_transition": slews.get(clock, 0.0),
                 "constrained_pin_transition": slews.get(name, 0.0),
-                "total_output_net_capacitance": loads.get(name, 0.0) + capacitance[name],
+                "total_output_net_capacitance": loads.get(name, 0.0),
             }
             try:
                 model = arcs[key].at(point)
