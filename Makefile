@@ -277,6 +277,8 @@ signoff:
 	tail -3 $(GATED_DIR)/check-floorplan.log; \
 	$(MAKE) --no-print-directory eco-bench-release-1-0 eco-bench-stale-head || status=1; \
 	$(MAKE) --no-print-directory gated-checks || status=1; \
+	$(MAKE) --no-print-directory gated-views-readback-broken || status=1; \
+	$(MAKE) --no-print-directory gated-hold-cells || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_gated.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_DIR).log; \
 	exit $$status

@@ -317,3 +317,15 @@ views-readback-broken:
 	       grep -q "spill_data\[3\] max rise: model" $(CHECKS_DIR)/views-readback-broken.rpt \
 	       || { echo "views-readback failed, but not on the output arc of spill_data[3]"; exit 1; }; }
 	@echo "views-readback fails on the lost net, the shifted setup and the shifted output arc, as it must"
+
+# HOLD DELAY CELLS
+# Not a check: the hold delay cells of the final layout, counted by the path
+# that each chain pads (scripts/hold_cells.tcl). It fails when a delay cell
+# is left out of every chain, or the layout cannot be read.
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@HOLD_CELLS_DEF=$(CHECK_BUILD)/10_final.def HOLD_CELLS_REPORT=$(CHECKS_DIR)/hold-cells.rpt \
+	  $(openroad_run) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold-cells.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/hold-cells.log; exit 1; }
+	@head -2 $(CHECKS_DIR)/hold-cells.rpt

@@ -35,7 +35,7 @@ endif
 GATED_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) NETLIST=$(GATED_DIR)/1_synth.v RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: gated gated-synth gated-place gated-cts gated-route gated-final \
-        gated-checks gated-pin-table-check gated-feed-points gated-check-floorplan \
+        gated-checks gated-hold-cells gated-views-readback-broken gated-pin-table-check gated-feed-points gated-check-floorplan \
         gated-check-floorplan-fails gated-equivalence gated-early gated-ci-flow \
         gated-function
 
@@ -61,6 +61,14 @@ gated: eco-sources
 # The bench and testbenches are release 1.1's.
 gated-checks: eco-sources
 	@$(GATED_MAKE) checks CHECKS_DIR=$(GATED_DIR)/checks CHECK_DESIGN=eco/design.json CHECK_TB_DIR=$(ECO_DIR)/tb
+
+# The hold delay cells of the 2.0 layout by path, and the views read-back
+# on broken copies of the 2.0 views, which must fail.
+gated-hold-cells:
+	@$(GATED_MAKE) hold-cells CHECKS_DIR=$(GATED_DIR)/checks
+
+gated-views-readback-broken:
+	@$(GATED_MAKE) views-readback-broken CHECKS_DIR=$(GATED_DIR)/checks CHECK_DESIGN=eco/design.json
 
 gated-pin-table-check:
 	@$(GATED_MAKE) pin-table-check PIN_TABLE_DEF=$(GATED_DIR)/10_final.def PIN_TABLE_DIR=$(GATED_DIR)
