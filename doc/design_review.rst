@@ -278,7 +278,8 @@ cause and is covered by a check in ``make checks``.
        are compared with flat timing of the netlist and its SPEF at SS and
        FF.
      - ``views-readback``. A copy of the views with a net's parasitics
-       removed and one arc shifted fails it (``views-readback-broken``).
+       removed, one setup arc shifted and one clock-to-output arc shifted
+       fails it on each (``views-readback-broken``).
 
 Findings of the release 1.1 review
 ----------------------------------

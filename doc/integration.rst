@@ -6,30 +6,42 @@ strip of 2,054.16 by 171.18 um (12:1) that lies between the link layer and
 the bulk-memory partition. The logic and the eight ``fakeram7_2048x39``
 SRAMs fill a core with rows at the west end. The rest of the strip has no
 rows and carries only the block's power grid, so the chip can route over
-most of it. These notes are for release 1.2 and give what is needed to place
+most of it. These notes are for release 2.0 and give what is needed to place
 the block, connect it, time it at the top and feed its supplies. The design
 itself is described in the Marimba-STC plan, and the behaviour at the ports
 in the Marimba-STC interface.
 
-Figures are named by the run that made them. "The release 1.2 run" is
-``make signoff`` with ``THREADS=8`` on a clean checkout of the release 1.2
-commit, b5558f9 (runs/release_1_2.rst). It builds release 1.0 and the release
-1.1 database, makes the release 1.2 database from that one (build/eco2/flow
-and its views), runs the project's checks on it (``make eco2-checks``,
-reports in build/eco2/checks) and signs off ``marimba_stc_eco2``
-(build/signoff). Release 1.2 changes only power metal. The sections below
-that quote the release 1.1 run were not renewed figure by figure; in the
-release 1.2 run the same checks passed, with sign-off setup +37.95 ps and
-hold +8.34 ps (release 1.1: +37.92, +8.39), skew 50.1 ps at SS (50.0), the
-same scan chains and pins, and the views within 1.83 ps of flat timing, as
-in release 1.1 (runs/release_1_2.rst). "The release 1.1 run" is
-``make signoff`` with ``THREADS=8`` on a clean checkout of the release 1.1
-commit. It builds release 1.0, makes the release 1.1 database from it as an
-ECO (build/eco/flow and its views), runs the project's checks on that
-database (``make eco-checks``, reports in build/eco/checks) and signs off the
-configuration ``marimba_stc_eco1`` (build/signoff). "Release 1.0" is the
-sign-off run of commit 1b25767, recorded in Closure and release 1.0, and is
-quoted only for comparison.
+Figures are named by the run that made them. "The release 2.0 run" is
+``make signoff`` with ``THREADS=8`` on a clean checkout of the release 2.0
+commit, which the README names (runs/release_2_0.rst). It builds releases
+1.0, 1.1 and 1.2 and checks that their final DEFs are unchanged, builds
+release 2.0 in full (build/gated and its views), runs the project's checks
+on it (``make gated-checks``, reports in build/gated/checks) and signs off
+``marimba_stc_gated`` (build/signoff). Release 2.0 keeps the pins, outline,
+supply pins and feed points of release 1.2; what changes for the chip is in
+Changes in release 2.0, with the figures of the 2.0 builds. The sections
+after it were written for release 1.2 and were not renewed figure by figure
+for release 2.0: where they quote a timing, skew or drop figure, the one of
+release 2.0 is in Changes in release 2.0 or in the README's targets table.
+
+"The release 1.2 run" is ``make signoff`` with ``THREADS=8`` on a clean
+checkout of the release 1.2 commit, b5558f9 (runs/release_1_2.rst). It
+builds release 1.0 and the release 1.1 database, makes the release 1.2
+database from that one (build/eco2/flow and its views), runs the project's
+checks on it (``make eco2-checks``, reports in build/eco2/checks) and signs
+off ``marimba_stc_eco2`` (build/signoff). Release 1.2 changes only power
+metal. The sections below that quote the release 1.1 run were not renewed
+figure by figure; in the release 1.2 run the same checks passed, with
+sign-off setup +37.95 ps and hold +8.34 ps (release 1.1: +37.92, +8.39),
+skew 50.1 ps at SS (50.0), the same scan chains and pins, and the views
+within 1.83 ps of flat timing, as in release 1.1 (runs/release_1_2.rst).
+"The release 1.1 run" is ``make signoff`` with ``THREADS=8`` on a clean
+checkout of the release 1.1 commit. It builds release 1.0, makes the
+release 1.1 database from it as an ECO (build/eco/flow and its views), runs
+the project's checks on that database (``make eco-checks``, reports in
+build/eco/checks) and signs off the configuration ``marimba_stc_eco1``
+(build/signoff). "Release 1.0" is the sign-off run of commit 1b25767,
+recorded in Closure and release 1.0, and is quoted only for comparison.
 
 Changes in release 2.0
 ----------------------
@@ -54,14 +66,16 @@ function and the port behaviour do not change. For the chip:
   19.94 mW in release 1.2, and the block 52.81 mW with its SRAMs (an
   estimate), from 61.33 mW, in trial 2 of release 2.0 (runs/gated_2_0.rst).
   For the four engines of the device that is about 34 mW less (Power).
-- The models of release 2.0 put the clock-to-output arcs of the core-clock
-  outputs (``cmd_ready``, ``resp_valid``, ``resp_data``, ``spill_data``) up
-  to 24.5 ps later at SS and 12.4 ps later at FF than flat timing of the
-  netlist and SPEF, against 1.8 ps in release 1.2, and the views read-back
-  check fails on these 217 arcs. The cause was not found. Late model arcs
-  are pessimistic for setup at the top but optimistic for hold, so the chip
-  must time hold on these outputs flat, or keep 25 ps of hold margin on them
-  until the models are mended (Views).
+- The models of release 2.0 were read back against flat timing of the
+  netlist and SPEF at SS and FF, as for every release. The first release
+  2.0 run reported 217 output arcs up to 24.5 ps late; the fault was in the
+  check, which read each arc at the block's own output wire counted twice
+  (release 2.0's outputs carry up to 8.4 fF of it, release 1.2's at most
+  0.7 fF). Read at the net load, as a top's timer reads it, every arc of
+  the unchanged release 2.0 views lies within 1.03 ps of flat timing, inputs
+  and outputs (runs/views_readback_2_0.rst). The chip keeps the 2 ps of hold
+  margin at the block's outputs that Views asks for; the 25 ps that the
+  first release 2.0 record asked for is withdrawn.
 
 Changes in release 1.2
 ----------------------
@@ -486,9 +500,10 @@ parts.
 Views
 -----
 
-``make eco2`` writes the hand-off views of the release 1.2 layout into
-build/eco2/flow/views, by the same scripts as ``make eco`` for release 1.1
-(build/eco/flow/views):
+``make gated`` writes the hand-off views of the release 2.0 layout into
+build/gated/views, by the scripts that wrote release 1.0's. ``make eco2``
+writes those of the release 1.2 layout into build/eco2/flow/views, by the
+same scripts as ``make eco`` for release 1.1 (build/eco/flow/views):
 
 ==========================================  ======================================================
 file                                        contents
@@ -512,7 +527,9 @@ timing of the netlist and its SPEF within 2.0 ps. In the release 1.1 run it
 passed all 21 items, and on the 796 arcs of 217 ports compared at each
 corner the models lay within 1.83 ps of flat timing, the largest difference
 being the maximum delay to ``resp_data[26]`` at SS (build/eco/checks/views-
-readback.rpt). The chip should keep 2 ps of hold margin at the block's
+readback.rpt). On the release 2.0 views, with the arcs read at the flat net
+load (Changes in release 2.0), they lay within 1.03 ps
+(runs/views_readback_2_0.rst). The chip should keep 2 ps of hold margin at the block's
 outputs for the difference between timers, as the Marimba-STC plan, section
 Hand-off views, explains. The SDC files read the sign-off tool's SDC helper
 for the mean clock arrival, so they load only where that tool is installed.

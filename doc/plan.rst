@@ -358,6 +358,16 @@ straight line stands for a curved delay there. The written values are rounded
 to 0.01 ps. The tolerance (``VIEWS_TOLERANCE``) is 2.0 ps: the load
 interpolation, worst on the clock-to-output arcs, plus the rounding.
 
+The net load holds the block's own wire to the pin, which the model also
+carries as the pin's capacitance, and a top's timer adds that capacitance
+to the net that the block drives. Up to b15acf1 the check read each arc at
+the net load plus the model pin's capacitance, so it counted that wire
+twice. The release 1.x outputs carry at most 0.66 fF of it; release 2.0's
+carry up to 8.43 fF (``spill_data[14]``, 13.43 fF of net load), and 217
+of its output arcs at SS and FF, on 46 ports, failed on that reading, up to
+24.48 ps off. Read at the net load, every arc lies within 1.03 ps
+(runs/views_readback_2_0.rst).
+
 The worst differences (model less flat, in ps) on the views of the final
 layout in the working tree at commit 87cc51a, whose layout equals that of
 the clean-checkout run at 009b84e:
