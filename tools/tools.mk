@@ -74,6 +74,28 @@ define run_equivalence
 	  > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 endef
 
+# A BROKEN FINAL NETLIST
+# A copy of FINAL_NETLIST with its first AND2 turned into an OR2, run by the
+# same job with a budget of FINAL_BROKEN_BUDGET seconds, must end with a
+# verdict other than EQUIVALENT. On the release 2.0 netlist eqcheck found
+# the differing output but proved no counterexample within its budget, so
+# the verdict is INCONCLUSIVE, not a refutation.
+FINAL_BROKEN_BUDGET ?= 600
+.PHONY: final-equivalence-broken
+final-equivalence-broken:
+	@rm -rf $(FINAL_BROKEN_DIR) && mkdir -p $(FINAL_BROKEN_DIR)
+	@sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(FINAL_NETLIST) > $(FINAL_BROKEN_DIR)/net.v
+	@! cmp -s $(FINAL_NETLIST) $(FINAL_BROKEN_DIR)/net.v || { echo "broken copy unchanged"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-of PROVE=$(FINAL_BROKEN_DIR)/net.v EQCHECK_DIR=$(FINAL_BROKEN_DIR)/eqcheck \
+	  EQCHECK_BUDGET=$(FINAL_BROKEN_BUDGET) > $(FINAL_BROKEN_DIR)/check.log 2>&1; \
+	verdict=$$(grep -h "Verdict:" $(FINAL_BROKEN_DIR)/eqcheck/run.log 2>/dev/null | tail -1); \
+	echo "$$verdict"; \
+	case "$$verdict" in \
+	  "") echo "final-equivalence-broken: the job ended without a verdict"; exit 1;; \
+	  *"Verdict: EQUIVALENT"*) echo "final-equivalence passed a netlist with an OR2 for an AND2"; exit 1;; \
+	esac; \
+	echo "the equivalence job does not pass the broken final netlist, as it must"
+
 # ECO PATCH SYNTHESIS
 define run_eco_synth
 	@mkdir -p $(ECO_PATCH_DIR)
