@@ -279,6 +279,8 @@ signoff:
 	$(MAKE) --no-print-directory gated-checks || status=1; \
 	$(MAKE) --no-print-directory gated-views-readback-broken || status=1; \
 	$(MAKE) --no-print-directory gated-hold-cells || status=1; \
+	$(MAKE) --no-print-directory gated-final-equivalence > $(GATED_DIR)/final_equivalence.log 2>&1 || status=1; \
+	tail -2 $(GATED_DIR)/final_equivalence.log; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_gated.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_DIR).log; \
 	exit $$status

@@ -35,7 +35,8 @@ endif
 GATED_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) NETLIST=$(GATED_DIR)/1_synth.v RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: gated gated-synth gated-place gated-cts gated-route gated-final \
-        gated-checks gated-hold-cells gated-views-readback-broken gated-pin-table-check gated-feed-points gated-check-floorplan \
+        gated-checks gated-hold-cells gated-views-readback-broken gated-final-equivalence \
+        gated-final-equivalence-broken gated-pin-table-check gated-feed-points gated-check-floorplan \
         gated-check-floorplan-fails gated-equivalence gated-early gated-ci-flow \
         gated-function
 
@@ -69,6 +70,14 @@ gated-hold-cells:
 
 gated-views-readback-broken:
 	@$(GATED_MAKE) views-readback-broken CHECKS_DIR=$(GATED_DIR)/checks CHECK_DESIGN=eco/design.json
+
+# The netlist of the final 2.0 layout against the release 1.1 RTL, by the
+# job of the equivalence step; and a broken copy of it, which must not pass.
+gated-final-equivalence: eco-sources
+	@$(GATED_MAKE) equivalence-of PROVE=$(GATED_DIR)/10_final.v EQCHECK_DIR=$(GATED_DIR)/eqcheck_final
+
+gated-final-equivalence-broken: eco-sources
+	@$(GATED_MAKE) final-equivalence-broken FINAL_NETLIST=$(GATED_DIR)/10_final.v FINAL_BROKEN_DIR=$(GATED_DIR)/final_broken
 
 gated-pin-table-check:
 	@$(GATED_MAKE) pin-table-check PIN_TABLE_DEF=$(GATED_DIR)/10_final.def PIN_TABLE_DIR=$(GATED_DIR)
