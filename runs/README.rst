@@ -269,7 +269,7 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0 router markers, no ECO round
      - 218 M4.S.2 on the SRAM pin-edge lines; IR 1.76% VDD, 1.67% VSS; views read-back failed (217 output arcs)
      - 40,886 cells without taps, fill and SRAMs; logic power 11.43 mW
-   * - release_2_0 (record: release_2_0)
+   * - release_2_0_first (record: release_2_0)
      - ff37991, clean checkout beside the locked limits, ``make signoff``
      - release 1.0, 1.1, 1.2 and 2.0 to GDS and views, released DEFs, own checks, full sign-off
      - +52.6 (sign-off, func SS)
@@ -278,6 +278,42 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0 router markers
      - SIGNOFF OPEN, 218 M4.S.2 between SRAM pins; IR 1.76% VDD, 1.67% VSS; views read-back failed, so exit 1
      - 40,886 cells without taps, fill and SRAMs; logic power 11.43 mW (1.2: 19.94); released DEFs unchanged
+   * - release_2_0_first_bars (record: release_2_0)
+     - build of release_2_0_first, ``signoff run --release``
+     - release bars: SIGNOFF FAIL, 29 passed, drc failed on its open row
+     - +52.6 (sign-off, func SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - not rerun
+     - 218 M4.S.2 between SRAM pins, markers equal to release_2_0_first
+     - figures equal to release_2_0_first (record check 19 of 19)
+   * - views_probe (record: views_readback_2_0)
+     - views of release_2_0_first; SS models written three ways, the model under a wrapper, b15acf1's check
+     - views read-back only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - check read output arcs at twice the block's wire; with b15acf1 796 arcs within 1.03 ps at SS and FF
+   * - drc_retry (record: release_2_0)
+     - build of release_2_0_first, ``signoff run --only drc``
+     - drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 218 M4.S.2, violations equal to release_2_0_first byte for byte
+     - the 'tool:' row stays
+   * - release_2_0 (record: release_2_0)
+     - 64ad101, clean checkout beside the locked limits, ``make signoff``
+     - release 1.0, 1.1, 1.2 and 2.0 to GDS and views, released DEFs, own checks, final netlist proof, full sign-off
+     - +52.6 (sign-off, func SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 router markers
+     - SIGNOFF OPEN, 218 M4.S.2 between SRAM pins; IR 1.76% VDD, 1.67% VSS; every own check passed, exit 0
+     - 40,886 cells without taps, fill and SRAMs; logic power 11.43 mW (1.2: 19.94); final DEF that of release_2_0_first
    * - release_2_0_bars (record: release_2_0)
      - build of release_2_0, ``signoff run --release``
      - release bars: SIGNOFF FAIL, 29 passed, drc failed on its open row

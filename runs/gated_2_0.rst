@@ -148,7 +148,8 @@ register clock lies within 1 ps. In release 1.2 all arcs lay within 1.83 ps.
 The output path of ``spill_data[14]`` is its register, three inverters and
 the output buffer, on a leaf of the free-running tree, so the gates are not
 on it. The cause was not found; the integration notes tell the chip to time
-hold on these outputs flat.
+hold on these outputs flat. (Found later: the check read each output arc at
+the block's output wire counted twice; runs/views_readback_2_0.rst.)
 
 Full sign-off of trial 2 (59 minutes on 8 cores)::
 

@@ -1,5 +1,113 @@
-Release 2.0 run
-===============
+Release 2.0 runs
+================
+
+Release 2.0 is commit 64ad101. Its release run, below, is the second: the
+first, at ff37991 (kept at the end of this record), failed the project's
+views read-back check, whose fault lay in the check (runs/views_readback_2_0.rst).
+64ad101 differs from ff37991 in that check (b15acf1), in three steps added
+to ``make signoff`` (the views read-back on broken views, the hold delay
+cells by path, the equivalence of the final 2.0 netlist), in the wording of
+the gated DRC pending row, and in documents and records. Its design, flow
+and constraints are ff37991's.
+
+Release run, at 64ad101
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` on a clean clone of
+64ad101 beside the locked limits (build/ a link to a new, empty folder),
+started at 13:49 and ended at 15:26, 5,806 s, with exit status 0. It built
+releases 1.0, 1.1 and 1.2 and release 2.0 to their views, checked the
+released DEFs, ran the feed-point, pin-table and floorplan checks, both
+release 1.1 benches on broken RTL, the project's checks on the 2.0
+database, the three new steps and the full sign-off of
+``marimba_stc_gated``. A CI trial of ``.ci/run`` on another clean clone of
+64ad101 (empty HOME, 4 threads) ran beside its first 10 minutes: 6 passed
+in 590 s.
+
+Released DEFs and the 2.0 database::
+
+    build/flow/10_final.def: OK
+    build/eco/flow/10_final.def: OK
+    build/eco2/flow/10_final.def: OK
+    feed points: VDD 402, VSS 400
+    Floorplan and scan check: 0 misses
+
+The release 2.0 final DEF has md5 7ea9c4bb1112a96f584afa79ea3a65e4, that of
+the first release run and of trial 2.
+
+The project's checks and the new steps::
+
+    CHECK scan-shift PASS 9 of 9 chains, 8642 flops, 256 bits each
+    CHECK reset-xcheck PASS 0 unknown or nonzero samples (rtl and netlist)
+    CHECK skew PASS worst 63.9 ps (clk at SS), limit 80 ps
+    CHECK vt-share PASS SLVT 4586 of 40886 cells, 11.22% (limit 32%) in 10_final.v
+    CHECK utilization PASS floorplan 2_1_floorplan: core 51.02%, outline 8.99%, ratio 12.000:1; layout 10_final: core 54.39%, outline 9.58%, ratio 12.000:1
+    CHECK rule-report PASS trunks PASS (...); padding PASS (...); reserved PASS (...)
+    CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+    CHECK views-readback-broken FAIL 4 faults, first: spef SS: unannotated nets with a load 1 {resp_valid (unannotated, 1 loads)}
+    views-readback fails on the lost net, the shifted setup and the shifted output arc, as it must
+    hold delay cells in build/gated/10_final.def: 7725, in 7450 chains, counted 7725
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate ... (the final 2.0 netlist)
+
+The views read-back compared 796 arcs of 217 ports at SS and at FF; the
+largest differences were +1.03 ps (``resp_data[33]`` max rise, SS) and
++0.68 ps (``reg_addr[13]`` setup, SS). The hold delay cells are analysed in
+runs/hold_cells_2_0.rst.
+
+Sign-off: ``SIGNOFF OPEN marimba_stc_gated (not signed off): 28 passed;
+open: drc; not applicable: antenna, rebuilt, levels, faults, record``. The
+drc check took 2,908 s, found the 218 M4.S.2 markers of the first run
+(drc/violations.txt byte for byte the same), and no rule beyond the stock
+ones. ``--record`` wrote the 17 main figures to runs/signoff.csv, and the
+file came out unchanged, so every one equals the first run's. The figures
+of Before and after (below) hold for this run: logic power 11.43 mW, total
+52.81 mW (SRAMs 41.37 mW, estimate), drop 1.76% on VDD (12.3 mV) and
+1.67% on VSS (11.7 mV), setup +52.61 ps (func SS), hold +5.73 ps (func FF),
+shift setup +581.2 ps, sign-off skew 57.4 ps, 40,886 cells.
+
+Release bars, at 64ad101
+------------------------
+
+``signoff run signoff/marimba_stc_gated.toml --release -j 8 --out
+build/signoff_release`` on the release build, after the release run, in
+2,908 s::
+
+    FAIL  drc          3 of 4 items passed, 2891 s
+            fail rule/M4.S.2: 218 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL marimba_stc_gated (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the open M4.S.2 row fails, as in the first run and
+in releases 1.1 and 1.2. Every other check passed, the record check found
+every figure equal to the release run's, and the drc markers equal those of
+the release run byte for byte.
+
+The DRC row tried again
+-----------------------
+
+``signoff run signoff/marimba_stc_gated.toml --only drc -j 6`` on the
+release build of the first run (ff37991), with its own ``--out``, and
+signoff 1.6d as before: ``OPEN drc 3 of 4 items passed, 3530 s``, the same
+218 M4.S.2 markers, drc/violations.txt byte for byte that of the first
+release run. The 'tool:' row stays.
+
+The broken final netlist
+------------------------
+
+``make gated-final-equivalence-broken`` (a836c97's rule) on the release 2.0
+build of trial 2 (final DEF 7ea9c4bb), the first AND2 of the final netlist
+made an OR2, 600 s budget: ``Verdict: INCONCLUSIVE (exit 2):
+budget-exhausted ... no relation between the registers was found``, so the
+rule reported ``the equivalence job does not pass the broken final netlist,
+as it must``. An earlier run of the same copy with 2,400 s ended
+INCONCLUSIVE as well, having found one differing output that it could not
+prove. The job proves a good netlist in under a minute and does not pass
+the broken one, but it does not refute it.
+
+First release run, at ff37991
+-----------------------------
+
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` on a clean clone of
 ff37991 beside the locked limits (build/ a link to a new folder), started at
@@ -25,7 +133,7 @@ trial 2 (runs/gated_2_0.rst). Each release 1.1 bench run on broken RTL
 failed as it must.
 
 The project's checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -49,7 +157,7 @@ is the cause was not shown. The check's failure makes ``make signoff`` exit
 1.
 
 Sign-off
---------
+~~~~~~~~
 
 ``SIGNOFF OPEN marimba_stc_gated``, 28 checks passed, drc open on its
 pending row. ``make signoff`` exited 1, since the views read-back check
@@ -91,7 +199,7 @@ M4.S.2 markers, all on the eight SRAM pin-edge lines (x = 34, 47, 90, 103,
 ones. Every figure of the run equals trial 2's but ``rtl_simulation_s``.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 =========================  ==========================  ==========================
 figure                     release 1.2 run             release 2.0 run
@@ -130,7 +238,7 @@ release 1.1 b702b6fe19ee2d79ab3f3fb75429cd6a, release 1.2
 2.0 7ea9c4bb1112a96f584afa79ea3a65e4.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/marimba_stc_gated.toml --release -j 8 --out
 build/signoff_release`` on the release build, after the release run, in

@@ -1,5 +1,5 @@
 Views read-back of release 2.0: the cause of the failure
-=======================================================
+========================================================
 
 The release 2.0 run at ff37991 (runs/release_2_0.rst) failed the project's
 ``views-readback`` check on 217 clock-to-output arcs (145 at SS, 72 at FF)
