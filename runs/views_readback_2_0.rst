@@ -74,6 +74,14 @@ the outputs and +0.68 ps (``reg_addr[13]`` setup, SS) on the inputs. The
 release run of the release 2.0 commit repeats the check from a clean
 checkout (runs/release_2_0.rst).
 
-Not done: the release 1.0, 1.1 and 1.2 views were not read back again with
-the fix; their reports passed with the earlier reading, which put each arc
-at a load larger than the flat one by at most 0.66 fF.
+The release 1.0, 1.1 and 1.2 views of the release 2.0 run at 64ad101
+(build/flow, build/eco/flow and build/eco2/flow, whose final DEFs are the
+released ones) were read back with the mended check after that run
+(``make views-readback`` with each build folder and a new checks folder,
+at 17596aa): each passed all 21 items, with the largest difference
++0.72 ps (``reg_addr[14]`` setup, SS) in each, where their release runs
+had reported up to 1.83 ps with the earlier reading::
+
+    1.2  CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+    1.1  CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+    1.0  CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
