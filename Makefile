@@ -286,6 +286,23 @@ SIGNOFF_1_0_DIR  = build/signoff_1_0
 SIGNOFF_ARGS    ?=
 RELEASED_DEFS    = tests/cases/released_defs.md5
 
+# The views stage's table check (flow/model_checks.py) passes a measurement
+# without the output-to-output arcs that gives the model's table, and stops
+# on one that differs from it by 1 ps at one point.
+.PHONY: model-checks-fails
+model-checks-fails:
+	@mkdir -p build
+	@$(PYTHON_EXE) flow/model_checks.py patch --lib tests/cases/model_checks.lib \
+	  --measured tests/cases/model_checks_measured.txt --tolerance 0.5 \
+	  --out build/model_checks_case.lib --report build/model_checks_case.rpt
+	@if $(PYTHON_EXE) flow/model_checks.py patch --lib tests/cases/model_checks.lib \
+	  --measured tests/cases/model_checks_mismatch.txt --tolerance 0.5 \
+	  --out build/model_checks_mismatch.lib --report build/model_checks_mismatch.rpt; then \
+	  echo "model_checks.py passed a measurement 1 ps off the model"; exit 1; \
+	else \
+	  echo "model_checks.py stops on the measurement 1 ps off the model, as it must"; \
+	fi
+
 .PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 eco-equivalence released-defs
 signoff:
 	$(MAKE) synth final gds views
@@ -303,6 +320,7 @@ signoff:
 	$(MAKE) --no-print-directory chains-checks || status=1; \
 	$(MAKE) --no-print-directory chains-size-broken || status=1; \
 	$(MAKE) --no-print-directory chains-views-readback-broken || status=1; \
+	$(MAKE) --no-print-directory model-checks-fails || status=1; \
 	$(MAKE) --no-print-directory chains-hold-cells || status=1; \
 	$(MAKE) --no-print-directory chains-final-equivalence > $(CHAINS_DIR)/final_equivalence.log 2>&1 || status=1; \
 	tail -2 $(CHAINS_DIR)/final_equivalence.log; \
@@ -438,7 +456,7 @@ releases-design: eco-sources
 	done; exit $$status
 
 # LANDING CHECKS
-CI_STEPS = releases-design chains-function chains-ci-flow chains-check-floorplan-fails chains-equivalence chains-early
+CI_STEPS = releases-design model-checks-fails chains-function chains-ci-flow chains-check-floorplan-fails chains-equivalence chains-early
 
 .PHONY: ci
 ci:

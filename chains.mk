@@ -23,6 +23,15 @@ export HOLD_SLACK_MARGIN    = 14
 export HOLD_CROSSING_MARGIN = 2
 export ECO_HOLD_TRIGGER     = 8
 export ECO_HOLD_MARGIN      = 8
+# The third trial's router reached one trunk pin under an M5 strap by M4
+# beyond its pin access; the ECO stage moves such a load (flow/eco.tcl).
+export ECO_TRUNK_ACCESS     = 1
+
+# VIEWS
+# The model writer read spill_ready's setup of the third trial 13.1 ps early,
+# missing the paths through a full adder's carry to its sum; the views stage
+# measures those checks (flow/model_checks.tcl).
+export VIEW_CHECK_ARCS      = 1
 
 # SIZE
 # The plan's figures that sign-off does not give.

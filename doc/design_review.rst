@@ -601,6 +601,54 @@ first 2.1 build.
        36,000), ``logic_power_mw`` at most 11.44.
      - The goals of ``marimba_stc_chains`` and the project's size check.
 
+Findings of the release 2.1 trials
+----------------------------------
+
+These came up when the project's checks were run on the third 2.1 trial
+(e4c5f4b), whose sign-off checks met every goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The timing model read the setup of ``spill_ready`` up to 13.1 ps
+       early at SS and 8.6 ps at FF. Flat timing of the same netlist and
+       SPEF with the carry-to-sum arcs of the full adders (``FAx1``, an
+       arc from one output to another) disabled gives the model's tables
+       to 0.21 ps at every point: the model writer leaves out such paths,
+       and the worst path from ``spill_ready`` runs through one. The 2.0
+       views agree with flat timing, so no such path was worst there.
+     - serious
+     - The views stage measures every input check with and without those
+       arcs at zero slew, and where they differ measures the check at every
+       point of its table, and writes the measurement with every arc in
+       the table once the measurement without them has given the written
+       table within 0.5 ps (``VIEW_CHECK_ARCS``, ``flow/model_checks.tcl``
+       and ``flow/model_checks.py``; on for 2.1, off for the earlier
+       builds, whose views stay as released). A check whose worst path
+       takes such an arc only away from zero slew is not caught.
+     - The project's views read-back on the 2.1 database;
+       ``make model-checks-fails`` shows the table check stop on a
+       measurement 1 ps off the model.
+   * - 46
+     - One clock trunk reached a leaf buffer's input by 0.35 um of M4 from
+       the next free M5 track, 0.17 um beyond the pin access distance of the
+       rule report, because an M5 supply strap lies over the pin (x =
+       168.72 um).
+     - moderate
+     - The ECO stage measures each trunk's wire below M5 against its pins
+       and moves a load whose pin is reached from too far along its row
+       toward the free track, every other cell locked, then routes its nets
+       again (``ECO_TRUNK_ACCESS``, on for 2.1). It moved
+       ``clkbuf_leaf_8_clk`` by 0.378 um and left no piece beyond access.
+     - The rule report's trunk part on the 2.1 database.
+
 Known gaps of the bench
 -----------------------
 

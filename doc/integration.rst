@@ -85,6 +85,13 @@ grid, pins and pin order are those of release 2.0. For the chip:
 
   In release 2.0 chain 7 had 1,072 flops and chain 3 1,071. The order of
   every ``clk`` chain is new, so test patterns must be generated again.
+- The timing model's setup tables of ``spill_ready`` are measured by the
+  views stage, not taken from the model writer, which leaves out paths
+  through a full adder's carry-to-sum arc; the worst path from
+  ``spill_ready`` runs through one. In the third trial the writer's tables
+  read that setup up to 13.1 ps early at SS (the Marimba-STC design review,
+  finding 45). Every other table is the writer's, and the project's views
+  read-back compares each arc with flat timing.
 
 Changes in release 2.0
 ----------------------

@@ -56,6 +56,12 @@ export ECO_HOLD_TRIGGER        = 0
 export HOLD_CROSSING_MARGIN    = 0
 # Repair rounds on the routed database, each counting what is left.
 export ECO_ROUNDS              = 3
+# 1 moves a trunk load whose pin the router reaches below the clock layers
+# beyond ECO_TRUNK_PIN_ACCESS (um, inside the rule report's 0.3 um), and
+# routes its nets again, up to ECO_TRUNK_ROUNDS rounds (flow/eco.tcl).
+export ECO_TRUNK_ACCESS        = 0
+export ECO_TRUNK_PIN_ACCESS    = 0.25
+export ECO_TRUNK_ROUNDS        = 2
 export HOLD_MAX_BUFFER_PERCENT = 30
 export HOLD_DELAY_CELLS        = */HB*xp67_ASAP7_75t_L
 export REPAIR_SLEW_MARGIN      = 20
@@ -110,7 +116,7 @@ BACKEND_STAGES = 6_stitch 7_cts 8_route 9_eco 10_fill 10_final
 
 9_eco_script     = flow/eco.tcl
 9_eco_inputs     = $(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC)
-9_eco_vars       = ECO_HOLD_MARGIN ECO_HOLD_TRIGGER HOLD_CROSSING_MARGIN ECO_ROUNDS HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS DROUTE_END_ITER DROUTE_TIME_LIMIT \
+9_eco_vars       = ECO_HOLD_MARGIN ECO_HOLD_TRIGGER HOLD_CROSSING_MARGIN ECO_ROUNDS ECO_TRUNK_ACCESS ECO_TRUNK_PIN_ACCESS ECO_TRUNK_ROUNDS HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS DROUTE_END_ITER DROUTE_TIME_LIMIT \
                    REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
 9_eco_timeout    = $(ECO_TIMEOUT)
 
@@ -165,6 +171,12 @@ export VIEW_SDC        = $(VIEW_DIR)/$(DESIGN_NAME).model.sdc
 export VIEW_LEF_CORNER = TT
 export RCX_RULES
 VIEW_CORNERS           = SS TT FF
+# 1 measures the input checks through cells' output-to-output arcs, which
+# the model writer leaves out, and puts the measurement in the tables that
+# they change (flow/model_checks.tcl); the measurement without those arcs
+# must give the written table within VIEW_CHECK_TOLERANCE ps at every point.
+export VIEW_CHECK_ARCS      = 0
+export VIEW_CHECK_TOLERANCE = 0.5
 view_libs              = $(strip $(call corner_libs,$(1))) $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEW_DIR)/$(DESIGN_NAME).lef \
@@ -176,7 +188,8 @@ $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/10_final.odb $(VIEW_SDC) flow/views.tcl flow/abstract.tcl
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/10_final.odb $(VIEW_SDC) flow/views.tcl flow/abstract.tcl \
+                                  flow/model_checks.tcl flow/model_checks.py
 	$(call run_view,$*,$(call view_libs,$*))
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/$(DESIGN_NAME)_$(VIEW_LEF_CORNER).lib

@@ -34,6 +34,11 @@ report_checks -path_delay min_max -group_path_count 3 > $views/${name}_$corner.t
 
 # VIEWS
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+if {$::env(VIEW_CHECK_ARCS)} {
+  source flow/model_checks.tcl
+  set work $build_dir/logs/views_${corner}_checks
+  patch_model_checks $views/${name}_$corner.lib $work.tool.lib $work.rpt $work
+}
 if {$corner eq $::env(VIEW_LEF_CORNER)} {
   source flow/abstract.tcl
   write_abstract_lef $views/$name.stock.lef
