@@ -210,7 +210,8 @@ are both size limits. Two project checks fail (``make chains-checks``):
   is. On the 2.0 release views the same split gives 39.45, 29.50, 31.57
   and 33.03 ps, and the 2.0 model's 39.37 and 32.97 ps match the largest of
   each port edge, so the 2.0 views are sound on this input. The cause is not
-  settled, and the views of this build are not fit to hand off.
+  settled here, and the views of this build are not fit to hand off;
+  trial 4 found it (paths through a full adder's carry-to-sum arc).
 - rule-report, trunks: the trunk ``clknet_2_0__f_clk`` has 0.174 um of M4
   and one V4 via outside the pin access allowance, at (168.24, 13.10) um.
 
@@ -225,3 +226,42 @@ and 341.6 um). ``scripts/marker_edges.py --layer 40/0 --rule M4.S.2
 1 nm of a block M4 shape, as in releases 1.0 to 2.0. No other rule beyond
 the stock ones was found. signoff/pending gains the 'tool:' row of
 ``marimba_stc_chains`` from this draw.
+
+Trial 4
+-------
+
+Commit b0b1a8a: trial 3's build folder with two changes, each behind a
+setting that is on for 2.1 alone (design review, findings 45 and 46).
+``make chains THREADS=8`` redid the ECO stage and all after it, since only
+its settings and the views' scripts changed.
+
+- The model writer leaves out paths through an arc from one output of a
+  cell to another. In laypnr on trial 3's SS netlist, SPEF and model SDC,
+  flat timing with ``FAx1``'s carry-to-sum arc disabled gave 43.69 and
+  43.05 ps for ``spill_ready``'s setup, the model's values, and with it
+  46.05 and 56.15 ps; the worst path runs through
+  ``_44472_/CON`` to ``_44472_/SN``. The views stage now measures every
+  input check with and without such arcs at zero slew, and measures the
+  checks that differ at every point of their tables. At SS only the two
+  setup tables of ``spill_ready`` differ: without the arcs the measurement
+  is at most 0.21 ps from the written table at all 64 points, with them up
+  to 2.57 ps (rise) and 13.31 ps (fall) later, and the measurement with the
+  arcs replaces those tables (build/chains/logs/views_SS_checks.rpt).
+- The ECO stage found the trunk piece (0.224 um of M4 beyond its 0.25 um
+  access distance), moved ``clkbuf_leaf_8_clk`` by -0.378 um off the M5
+  strap at x = 168.72 um, routed its nets again and found no piece left in
+  its second round.
+
+Project checks (``make chains-checks``): every one PASS. Views read-back:
+0 faults at SS and FF, every arc within 2.0 ps. Rule report: trunks 0 um
+and 0 vias below M5 outside pin access on 313 trunks. Skew 50.7 ps (trial
+3: 57.9). Size 34,150 cells, 1,030 hold delay cells. Final DEF md5
+be248a976e55d4f628c1bd71f68d5ee7.
+
+Sign-off (``--only slack,power,ir,electrical -j 6``, its own folder): all
+four PASS; setup func SS +13.1 ps (``resp_ready`` to ``resp_valid``), hold
+FF +13.2 ps in both modes on the same path as trial 3, power 52.58 mW of
+which 11.20 mW logic (an estimate, as the SRAM's power rests on its
+typical view), drop 1.92% (VDD, 13.4 mV at ``clkbuf_leaf_1_clk``) and
+1.76% (VSS). Cells and area are trial 3's (5,833.1 um2).
+
