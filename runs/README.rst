@@ -359,3 +359,12 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - not run
      - see record
      - 34,150 cells, 1,030 hold delay cells, 5,833.1 um2; logic power 11.20 mW; IR 1.92% VDD; views read-back and trunk rule fail
+   * - chains_trial_4 (record: chains_2_1)
+     - b0b1a8a, ``make chains`` from trial 3's folder, views' checks through output-to-output arcs measured, trunk load moved
+     - ECO stage to GDS and views; sign-off slack, power, ir, electrical
+     - +13.1 (sign-off, func SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - not run
+     - see record
+     - 34,150 cells, 1,030 hold delay cells, 5,833.1 um2; logic power 11.20 mW; IR 1.92% VDD; every project check passes
