@@ -368,3 +368,21 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - not run
      - see record
      - 34,150 cells, 1,030 hold delay cells, 5,833.1 um2; logic power 11.20 mW; IR 1.92% VDD; every project check passes
+   * - release_2_1 (record: release_2_1)
+     - b0b1a8a, clean checkout beside the locked limits, ``make signoff``
+     - release 1.0, 1.1, 1.2, 2.0 and 2.1 to GDS and views, four released DEFs, own checks, final netlist proof, full sign-off
+     - +13.1 (sign-off, func SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 0 router markers
+     - SIGNOFF OPEN, 212 M4.S.2 between SRAM pins; IR 1.92% VDD, 1.76% VSS; every goal met; exit 0
+     - 34,150 cells, 1,030 hold delay cells, 5,833.1 um2; logic power 11.20 mW (2.0: 11.43); released DEFs unchanged
+   * - power_map_2_1 (record: power_map_2_1)
+     - sign-off folders of release_2_1 and release_2_0, ``scripts/power_map.py``
+     - power by group and kind, nothing run again
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - hold delay cells 0.087 mW (2.0: 0.120 mW)

@@ -14,6 +14,23 @@ marimba_stc,setup_slack_ns,0.04785
 marimba_stc,synth_cells,34711
 marimba_stc,timed_endpoints,34896
 marimba_stc,wire_length_um,753029
+marimba_stc_chains,bench_cycles,27131
+marimba_stc_chains,bench_mixed_updates_per_cycle,1.6
+marimba_stc_chains,bench_updates_per_cycle,2
+marimba_stc_chains,cell_area_um2,5833.11
+marimba_stc_chains,core_area_um2,61955.8
+marimba_stc_chains,die_area_um2,351631
+marimba_stc_chains,excepted_endpoints,152
+marimba_stc_chains,exceptions,14
+marimba_stc_chains,hold_slack_ns,0.013171
+marimba_stc_chains,logic_power_mw,11.2011
+marimba_stc_chains,max_delays_ns,1
+marimba_stc_chains,period_ns,1
+marimba_stc_chains,power_mw,52.5753
+marimba_stc_chains,setup_slack_ns,0.013141
+marimba_stc_chains,synth_cells,27018
+marimba_stc_chains,timed_endpoints,36000
+marimba_stc_chains,wire_length_um,619660
 marimba_stc_eco1,bench_cycles,27131
 marimba_stc_eco1,bench_mixed_updates_per_cycle,1.6
 marimba_stc_eco1,bench_updates_per_cycle,2
