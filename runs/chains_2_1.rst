@@ -161,12 +161,13 @@ Sign-off (``--only slack,power,ir,electrical``): all four PASS.
 =============================  ======================  ======================
 figure                         trial 3                 release 2.0
 =============================  ======================  ======================
-setup, func SS                 +14.2 ps, ``resp_ready`` +52.6 ps
-                               to ``resp_valid``
+setup, func SS                 +14.2 ps,               +52.6 ps
+                               ``resp_ready`` to
+                               ``resp_valid``
 hold, FF, both modes           +13.2 ps                +5.7 ps
 worst hold path, func and      ``s1_increment[9]`` to  ``scan_in[4]`` to
-shift FF                       ``s2_stamp[1]`` of bank ``s1_tag[1]``, SI
-                               5's pipe, SI
+shift FF                       ``s2_stamp[1]`` of      ``s1_tag[1]``, SI
+                               bank 5's pipe, SI
 placed cells                   34,150                  40,886
 hold delay cells               1,030                   7,725
 cell area (own utilization)    5,833.1 um2             6,306.5 um2
