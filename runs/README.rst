@@ -377,6 +377,15 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0 router markers
      - SIGNOFF OPEN, 212 M4.S.2 between SRAM pins; IR 1.92% VDD, 1.76% VSS; every goal met; exit 0
      - 34,150 cells, 1,030 hold delay cells, 5,833.1 um2; logic power 11.20 mW (2.0: 11.43); released DEFs unchanged
+   * - release_2_1_bars (record: release_2_1)
+     - build of release_2_1, ``signoff run --release``
+     - release bars: SIGNOFF FAIL, 29 passed, drc failed on its open row
+     - +13.1 (sign-off, func SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - not rerun
+     - 212 M4.S.2 between SRAM pins, markers equal to release_2_1
+     - figures equal to release_2_1 (record check 19 of 19)
    * - power_map_2_1 (record: power_map_2_1)
      - sign-off folders of release_2_1 and release_2_0, ``scripts/power_map.py``
      - power by group and kind, nothing run again

@@ -87,6 +87,25 @@ side within 0.001 um of a block shape. The pending row of
 ``marimba_stc_chains``, written from trial 3's draw (214 markers, 107
 pairs), describes the same kind of marker; this draw has one pair fewer.
 
+Release bars, at b0b1a8a
+------------------------
+
+``signoff run signoff/marimba_stc_chains.toml --release -j 8 --out
+build/signoff_release`` on the release build, after the release run,
+started at 00:01 and ended at 00:50, 2,903 s, exit 1::
+
+    FAIL  drc          3 of 4 items passed, 2887 s
+            fail rule/M4.S.2: 212 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL marimba_stc_chains (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the open M4.S.2 row fails, as in releases 1.1 to
+2.0. Every other check passed, the record check found every figure equal to
+the release run's, and drc/violations.txt equals the release run's byte for
+byte (the 'tool:' row tried again twice on this build, with the same 212
+markers). Release 2.1 is therefore not signed off.
+
 Figures, release 2.0 run (64ad101) against this run
 ---------------------------------------------------
 
