@@ -237,7 +237,7 @@ setting that is on for 2.1 alone (design review, findings 45 and 46).
 its settings and the views' scripts changed.
 
 - The model writer leaves out paths through an arc from one output of a
-  cell to another. In laypnr on trial 3's SS netlist, SPEF and model SDC,
+  cell to another. In the layout timer on trial 3's SS netlist, SPEF and model SDC,
   flat timing with ``FAx1``'s carry-to-sum arc disabled gave 43.69 and
   43.05 ps for ``spill_ready``'s setup, the model's values, and with it
   46.05 and 56.15 ps; the worst path runs through
