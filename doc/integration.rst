@@ -432,9 +432,9 @@ section Resets, gives what each reset discards and the exact cycle counts.
 minimum length                  64 cycles of ``clk``            4 cycles of ``reg_clk``
 ports closed after assertion    ``cmd_ready``, ``resp_valid``,  ``reg_ack``, 3 to 4 edges
                                 ``spill_valid``, 3 to 4 edges
-after release                   clear sweep of every bank,      next request once ``reg_req``
-                                ``cmd_ready`` rises 2,048 to    has been seen low
-                                2,064 cycles after ``rst_n``
+after release                   clear sweep of every bank,      next request as the interface,
+                                ``cmd_ready`` rises 2,048 to    section Register port,
+                                2,064 cycles after ``rst_n``    describes
                                 rises
 other domain                    keeps running, a register       keeps running, counters and
                                 access into the core waits      error log unaffected

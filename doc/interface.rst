@@ -55,7 +55,8 @@ Command port
 A beat is transferred on a rising edge of ``clk`` where ``cmd_valid`` and
 ``cmd_ready`` are both high. That edge is the acceptance edge of both slots.
 ``cmd_ready`` comes from a register and never depends on ``cmd_valid`` in the
-same cycle. Slot 0 is older than slot 1.
+same cycle. Until a beat is transferred, the link layer may drop ``cmd_valid``
+or change ``cmd_data``. Slot 0 is older than slot 1.
 
 Each 34-bit slot is laid out as follows.
 
@@ -133,7 +134,10 @@ waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
 acceptance edge, and never later than 10. For a read-clear this also needs
 that no record of its bank waits in the block (see Read-clear ordering). A
 bank is idle when it has no queued or in-flight operation, its spill queue is
-empty and every one of its response credits has come back. Every bank is idle
+empty and every one of its response credits has come back. Seen at the
+ports, a bank is idle once every response and record of it has been
+transferred and 48 cycles have passed since the last of them and since its
+last acceptance. Every bank is idle
 once the block has been sent no command for 256 cycles with ``resp_ready`` and
 ``spill_ready`` high throughout, because it holds at most 128 waiting reads
 and sends one response a cycle. In every other case the latency depends on the
@@ -253,7 +257,8 @@ Each stored word holds the packet count in bits 37:24, the byte count in bits
 
 The second of two operations on one counter sent in one beat to an idle bank
 always takes the first one's value in flight. An operation sent to an idle
-bank always reads the word.
+bank always reads the word. In every other case it is free whether the later
+operation takes the value in flight.
 
 Error injection (register ``INJECT``) makes the next write of an update or
 read-clear to the given index store inverted parity. The clear sweep never
@@ -274,10 +279,12 @@ The register port is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
 until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access is
 done, with ``reg_rdata`` valid for a read, and holds both until it sees
-``reg_req`` low. It then drops ``reg_ack`` on the next edge. The master may raise
-``reg_req`` again once it has seen ``reg_ack`` low. The block takes a request
-only after it has seen ``reg_req`` low since its reset or its last
-acknowledge, so a request held across a register reset is not taken twice.
+``reg_req`` low. It drops ``reg_ack`` on the first edge at which ``reg_req`` is
+low. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
+The block takes a request only after it has seen ``reg_req`` low since the
+start of its reset or its last acknowledge, so a request raised during the
+reset, or while the logic leaves it, is taken once the logic has left reset,
+and a request held across a register reset is not taken twice.
 
 An access to ``ID``, ``STATUS`` or an unmapped address, and a read of
 ``INJECT``, is acknowledged within 4 cycles of ``reg_clk`` after ``reg_req``
@@ -304,10 +311,12 @@ address  name         access  contents
                               the last index written
 =======  ===========  ======  ===================================================
 
-``STATUS`` bit 0 is 1 once the clear sweep has ended. Bit 1 is 1 while the
-spill output queue is full, that is while ``spill_ready`` holds the spill path
-back. Both are sampled through synchronizers, so they show the core state of
-two to three ``reg_clk`` cycles before the read.
+Bits that the table does not name read as zero.
+
+``STATUS`` bit 0 is 0 from a core reset until its clear sweep ends, and 1
+after it. Bit 1 is 1 while the shared spill queue is full, with four records
+behind the output register. Both are sampled through synchronizers, so they
+show the core state of two to three ``reg_clk`` cycles before the read.
 
 A read of ``ERR_COUNT`` or ``ERR_FIRST`` returns a snapshot of both fields that
 the core takes when the request arrives, so the two are consistent with each
@@ -319,12 +328,16 @@ Resets
 Both resets are active low and may assert and release at any time. Each is
 synchronized to its own clock, both on assertion and on release, so every port
 changes only on an edge of its clock. Both clocks must run during a reset.
+Outside a reset either clock may stop. While ``clk`` is stopped, accesses to
+``ID``, ``STATUS``, unmapped addresses and reads of ``INJECT`` are still
+answered, and a crossing completes once both clocks run.
 
 Core reset, ``rst_n``. The minimum length is 64 cycles of ``clk``.
 
 - Three to four edges after ``rst_n`` falls, ``cmd_ready``, ``resp_valid`` and
-  ``spill_valid`` go low on one edge. The logic behind them enters reset one
-  cycle later.
+  ``spill_valid`` go low on one edge, and ``resp_data`` and ``spill_data``
+  become zero on that edge. The logic behind them enters reset one cycle
+  later.
 - The reset discards every queued and in-flight command, every waiting
   response and spill record, the error log and an armed injection. The counter
   contents are lost.
@@ -346,7 +359,8 @@ Register reset, ``reg_rst_n``. The minimum length is 4 cycles of ``reg_clk``.
   register side had started is finished by the core side, and a new crossing
   starts only after the core side has answered the old one.
 - After ``reg_rst_n`` rises, the register logic leaves reset four to five
-  cycles later and takes the next request once it has seen ``reg_req`` low.
+  cycles later and takes the next request as section Register port
+  describes.
 
 Both resets together behave as each alone. The minimum core reset is longer
 than the snapshot crossing, so a snapshot that is being captured when the core
