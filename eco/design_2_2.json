@@ -1,0 +1,93 @@
+{
+  "top": "marimba_stc",
+  "files": [
+    "build/holds/src/rtl/stc_pkg.sv",
+    "build/holds/src/rtl/stc_sync.sv",
+    "build/holds/src/rtl/stc_reset_sync.sv",
+    "build/holds/src/rtl/stc_clock_gate.sv",
+    "build/holds/src/rtl/stc_sram.sv",
+    "build/holds/src/rtl/stc_bank_queue.sv",
+    "build/holds/src/rtl/stc_bank_pipe.sv",
+    "build/holds/src/rtl/stc_bank.sv",
+    "build/holds/src/rtl/stc_ingress.sv",
+    "build/holds/src/rtl/stc_spill.sv",
+    "build/holds/src/rtl/stc_response.sv",
+    "build/holds/src/rtl/stc_rc_order.sv",
+    "build/holds/src/rtl/stc_errlog.sv",
+    "build/holds/src/rtl/stc_regs.sv",
+    "build/holds/src/rtl/marimba_stc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "marimba_stc_tb",
+    "files": [
+      "build/holds/src/model/stc_model.sv",
+      "build/holds/src/tb/marimba_stc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=hazards +seed=2",
+      "+test=spill_stall +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=read_meet +seed=5",
+      "+test=sparse +seed=6",
+      "+test=sweep_regs +seed=7",
+      "+test=parity +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=reg_reset +seed=10",
+      "+test=both_resets +seed=11",
+      "+test=random +seed=12",
+      "+test=held_clear_beat +seed=13",
+      "+test=held_clear_read +seed=14",
+      "+test=wrap_clear_banks +seed=15",
+      "+test=reg_reset_ack +seed=16"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/holds/src/model/stc_model.sv",
+  "macros": [
+    "fakeram7_2048x39"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/marimba_stc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
