@@ -10,6 +10,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include gated.mk
 include chains.mk
+include holds.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -270,15 +271,16 @@ port-paths:
 	  PATH_PORTS="$(PATH_PORTS)" $(openroad_run) scripts/port_paths.tcl
 
 # SIGN-OFF
-# From a clean checkout to release 1.0's GDS and views, the ECO database of
-# release 1.1 built from it, the metal-only ECO database of release 1.2
-# built from that, and the full builds of releases 2.0 and 2.1. The four
-# released final DEFs are compared with those of the release 2.0 run, then
-# the project's checks of release 2.1 and the full sign-off run of
-# marimba_stc_chains follow, and the hold report by class reads that run.
+# From a clean checkout to the full builds of releases 2.1 and 2.2, side by
+# side. The final DEF of release 2.1, against which sign-off freezes
+# release 2.2, is compared with that of the release 2.1 run, then the
+# project's checks of release 2.2 and the full sign-off run of
+# marimba_stc_holds follow, and the hold report by class reads that run.
+# Releases 1.0 to 2.0 are built by the targets of their own sign-off below.
 # Every part runs, and the target fails when one of them fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR      = build/signoff
+SIGNOFF_2_1_DIR  = build/signoff_2_1
 SIGNOFF_2_0_DIR  = build/signoff_2_0
 SIGNOFF_1_2_DIR  = build/signoff_1_2
 SIGNOFF_1_1_DIR  = build/signoff_1_1
@@ -288,7 +290,8 @@ RELEASED_DEFS    = tests/cases/released_defs.md5
 
 # The views stage's table check (flow/model_checks.py) passes a measurement
 # without the output-to-output arcs that gives the model's table, and stops
-# on one that differs from it by 1 ps at one point.
+# on one that differs from it by 1 ps at one point. With the change added
+# (--mode delta) it stops on one that differs by 1 ps at zero slew.
 .PHONY: model-checks-fails
 model-checks-fails:
 	@mkdir -p build
@@ -302,16 +305,64 @@ model-checks-fails:
 	else \
 	  echo "model_checks.py stops on the measurement 1 ps off the model, as it must"; \
 	fi
+	@$(PYTHON_EXE) flow/model_checks.py patch --lib tests/cases/model_checks.lib --mode delta \
+	  --measured tests/cases/model_checks_measured.txt --tolerance 0.5 \
+	  --out build/model_checks_delta.lib --report build/model_checks_delta.rpt
+	@cmp -s build/model_checks_case.lib build/model_checks_delta.lib \
+	  || { echo "model_checks.py --mode delta wrote other tables than the measurement"; exit 1; }
+	@if $(PYTHON_EXE) flow/model_checks.py patch --lib tests/cases/model_checks.lib --mode delta \
+	  --measured tests/cases/model_checks_zero.txt --tolerance 0.5 \
+	  --out build/model_checks_zero.lib --report build/model_checks_zero.rpt; then \
+	  echo "model_checks.py --mode delta passed a measurement 1 ps off the model at zero slew"; exit 1; \
+	else \
+	  echo "model_checks.py --mode delta stops on the measurement 1 ps off the model at zero slew, as it must"; \
+	fi
 
-.PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 eco-equivalence released-defs
+# Both builds start from prepared sources, so that neither applies patches
+# while the other reads them.
+.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0 eco-equivalence released-defs \
+        signoff-layouts chains-layout holds-layout
+signoff-layouts: holds-sources
+	@$(MAKE) --no-print-directory -j2 chains-layout holds-layout
+
+chains-layout:
+	@$(CHAINS_MAKE) -j1 synth final gds views > $(CHAINS_DIR).log 2>&1 || { tail -20 $(CHAINS_DIR).log; exit 1; }
+
+holds-layout:
+	@$(HOLDS_MAKE) -j1 synth final gds views > $(HOLDS_DIR).log 2>&1 || { tail -20 $(HOLDS_DIR).log; exit 1; }
+
 signoff:
+	$(MAKE) signoff-layouts
+	@status=0; \
+	$(MAKE) --no-print-directory released-defs || status=1; \
+	$(MAKE) --no-print-directory holds-feed-points || status=1; \
+	$(MAKE) --no-print-directory holds-pin-table-check || status=1; \
+	$(MAKE) --no-print-directory holds-check-floorplan > $(HOLDS_DIR)/check-floorplan.log 2>&1 || status=1; \
+	tail -3 $(HOLDS_DIR)/check-floorplan.log; \
+	$(MAKE) --no-print-directory eco-bench-release-1-0 eco-bench-stale-head holds-bench-release-2-1 || status=1; \
+	$(MAKE) --no-print-directory holds-checks || status=1; \
+	$(MAKE) --no-print-directory holds-views-readback-broken || status=1; \
+	$(MAKE) --no-print-directory model-checks-fails || status=1; \
+	$(MAKE) --no-print-directory holds-hold-cells || status=1; \
+	$(MAKE) --no-print-directory holds-final-equivalence > $(HOLDS_DIR)/final_equivalence.log 2>&1 || status=1; \
+	tail -2 $(HOLDS_DIR)/final_equivalence.log; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_holds.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_DIR).log; \
+	$(MAKE) --no-print-directory holds-hold-classes HOLD_CLASSES_SIGNOFF=$(SIGNOFF_DIR) \
+	  > $(HOLDS_DIR)/hold_classes.log 2>&1 || status=1; \
+	tail -2 $(HOLDS_DIR)/hold_classes.log; \
+	exit $$status
+
+# Release 2.1 on its own configuration, from a clean checkout to releases
+# 1.0 to 2.1. The five final DEFs must stay those of the release 2.1 run.
+signoff-2.1:
 	$(MAKE) synth final gds views
 	$(MAKE) eco
 	$(MAKE) eco2
 	$(MAKE) gated
 	$(MAKE) chains
 	@status=0; \
-	$(MAKE) --no-print-directory released-defs || status=1; \
+	md5sum -c tests/cases/released_defs_2_1.md5 || status=1; \
 	$(MAKE) --no-print-directory chains-feed-points || status=1; \
 	$(MAKE) --no-print-directory chains-pin-table-check || status=1; \
 	$(MAKE) --no-print-directory chains-check-floorplan > $(CHAINS_DIR)/check-floorplan.log 2>&1 || status=1; \
@@ -324,9 +375,9 @@ signoff:
 	$(MAKE) --no-print-directory chains-hold-cells || status=1; \
 	$(MAKE) --no-print-directory chains-final-equivalence > $(CHAINS_DIR)/final_equivalence.log 2>&1 || status=1; \
 	tail -2 $(CHAINS_DIR)/final_equivalence.log; \
-	$(SIGNOFF) run signoff/$(DESIGN_NAME)_chains.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_DIR).log; \
-	$(MAKE) --no-print-directory chains-hold-classes HOLD_CLASSES_SIGNOFF=$(SIGNOFF_DIR) \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_chains.toml --out $(SIGNOFF_2_1_DIR) $(SIGNOFF_ARGS) > $(SIGNOFF_2_1_DIR).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_2_1_DIR).log; \
+	$(MAKE) --no-print-directory chains-hold-classes HOLD_CLASSES_SIGNOFF=$(SIGNOFF_2_1_DIR) \
 	  > $(CHAINS_DIR)/hold_classes.log 2>&1 || status=1; \
 	tail -2 $(CHAINS_DIR)/hold_classes.log; \
 	exit $$status
@@ -352,8 +403,8 @@ signoff-2.0:
 	tail -1 $(SIGNOFF_2_0_DIR).log; \
 	exit $$status
 
-# The final DEFs of releases 1.0, 1.1, 1.2 and 2.0 must stay those of the
-# release 2.0 run, which shows that the shared scripts still build them.
+# The final DEF of release 2.1 must stay that of the release 2.1 run, which
+# shows that the shared scripts still build it.
 released-defs:
 	@md5sum -c $(RELEASED_DEFS)
 
@@ -446,17 +497,17 @@ eco-function: eco-sources
 eco2-function: eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design --out build/ci/eco2_function
 
-# Releases 1.0, 1.1, 1.2 and 2.0 in CI: lock and design. Release 2.1 runs
-# the bench, coverage and mutants of the release 1.1 RTL and bench that it
-# shares.
+# Releases 1.0 to 2.1 in CI: lock and design. Release 2.2 runs the bench,
+# coverage and mutants of its own RTL and bench.
 releases-design: eco-sources
 	@status=0; \
-	for config in $(DESIGN_NAME) $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 $(DESIGN_NAME)_gated; do \
+	for config in $(DESIGN_NAME) $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 $(DESIGN_NAME)_gated $(DESIGN_NAME)_chains; do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design --out build/ci/design_$$config || status=1; \
 	done; exit $$status
 
 # LANDING CHECKS
-CI_STEPS = releases-design model-checks-fails chains-function chains-ci-flow chains-check-floorplan-fails chains-equivalence chains-early
+CI_STEPS = releases-design model-checks-fails holds-function holds-bench-release-2-1 holds-ci-flow \
+           holds-check-floorplan-fails holds-equivalence holds-early
 
 .PHONY: ci
 ci:

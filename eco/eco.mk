@@ -29,12 +29,13 @@ eco-sources: $(ECO_SOURCES)
 # BENCH ON A BROKEN RTL
 # The release 1.1 bench must fail on RTL that lacks the read-clear order or
 # breaks it. $(1) is the folder, $(2) the RTL files, $(3) the runs as
-# test=NAME:seed=N, $(4) a pattern that each run's log must hold.
+# test=NAME:seed=N, $(4) a pattern that each run's log must hold, $(5) the
+# folder of the bench and model if not that of release 1.1.
 define run_bench_expect_fail
 	@timeout 900 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(1)/obj --cc --main --exe --build \
 	  -j $(THREADS) --prefix Vbench --top-module marimba_stc_tb -o bench --x-initial unique --x-assign unique \
-	  tests/cases/bench_cells.sv $(2) $(ECO_DIR)/model/stc_model.sv $(ECO_DIR)/tb/marimba_stc_tb.sv \
+	  tests/cases/bench_cells.sv $(2) $(or $(5),$(ECO_DIR))/model/stc_model.sv $(or $(5),$(ECO_DIR))/tb/marimba_stc_tb.sv \
 	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	@status=0; for run in $(3); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
