@@ -175,6 +175,8 @@ VIEW_CORNERS           = SS TT FF
 # the model writer leaves out, and puts the measurement in the tables that
 # they change (flow/model_checks.tcl); the measurement without those arcs
 # must give the written table within VIEW_CHECK_TOLERANCE ps at every point.
+# 2 adds the change that the arcs make at each point to the written table,
+# where the measurement without them gives it at zero slew.
 export VIEW_CHECK_ARCS      = 0
 export VIEW_CHECK_TOLERANCE = 0.5
 view_libs              = $(strip $(call corner_libs,$(1))) $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib

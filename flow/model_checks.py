@@ -13,6 +13,11 @@ model's tables, with and without those arcs, and this script
            every point, and writes the measurement with them in its place.
 A table whose measurement without the arcs differs from the model stops
 the stage: the measurement then does not stand for the model writer.
+With --mode delta the measurement need not follow the writer's slew
+tables: a table that the measurement without the arcs gives at zero slew
+gets the change that the arcs make at each point added to it, one that the
+measurement with the arcs gives at zero slew is kept, and any other table
+stops the stage.
 """
 
 import argparse
@@ -150,15 +155,27 @@ def patch(args):
             new_rows.append(row)
         line = (f"{port} {related} {kind} {edge}: without the arcs at most {worst_cut:+.2f} ps from the model,"
                 f" with them at most {worst_change:+.2f} ps")
-        report.append(line)
-        if abs(worst_cut) > args.tolerance:
+        if args.mode == "delta":
+            cut_zero = measured[("cut", *key, 0, 0)] - rows[0][0]
+            all_zero = measured[("all", *key, 0, 0)] - rows[0][0]
+            if abs(cut_zero) <= args.tolerance:
+                new_rows = [[rows[i][j] + measured[("all", *key, i, j)] - measured[("cut", *key, i, j)]
+                             for j in range(len(data))] for i in range(len(clock))]
+                line += "; the arcs' change added"
+            elif abs(all_zero) <= args.tolerance:
+                report.append(line + "; the model has the arcs at zero slew, kept")
+                continue
+            else:
+                faults.append(line + f"; at zero slew {cut_zero:+.2f} ps without the arcs and {all_zero:+.2f} ps with them")
+        elif abs(worst_cut) > args.tolerance:
             faults.append(line)
+        report.append(line)
         replaced.append((start, end, new_rows))
     if faults:
         for line in report:
             print(f"model_checks: {line}")
-        raise SystemExit(f"model_checks: {len(faults)} tables where the measurement without the arcs differs from "
-                         f"the model by more than {args.tolerance} ps, first: {faults[0]}")
+        raise SystemExit(f"model_checks: {len(faults)} tables where the measurement does not give the model "
+                         f"within {args.tolerance} ps, first: {faults[0]}")
     for start, end, new_rows in sorted(replaced, reverse=True):
         table = text[start:end]
         values = re.search(r"values\((.*?)\)\s*;", table, re.S)
@@ -187,6 +204,7 @@ def main():
     change.add_argument("--lib", required=True)
     change.add_argument("--measured", required=True)
     change.add_argument("--tolerance", type=float, required=True)
+    change.add_argument("--mode", choices=("measured", "delta"), default="measured")
     change.add_argument("--out", required=True)
     change.add_argument("--report", required=True)
     args = parser.parse_args()

@@ -7,7 +7,10 @@
 # at every point of the model's table in both states, and
 # flow/model_checks.py puts the measurement with every arc in the table,
 # once the measurement without them has given the model's table at every
-# point. The margins are those of the model: the worst over the endpoints
+# point. With VIEW_CHECK_ARCS = 2 it adds the change that the arcs make to
+# a table that the measurement without them gives at zero slew, and keeps
+# one that the measurement with them gives there. The margins are those of
+# the model: the worst over the endpoints
 # of (data delay - capture clock latency + setup) or (capture clock latency
 # - data delay + hold), with the SDC's derates and without uncertainty.
 
@@ -153,7 +156,8 @@ proc patch_model_checks {lib tool_lib report work} {
   }
   set_output_arcs $arcs 0
   close $measured
+  set mode [expr {$::env(VIEW_CHECK_ARCS) == 2 ? "delta" : "measured"}]
   puts [exec $python flow/model_checks.py patch --lib $tool_lib --measured $work.measured \
-    --tolerance $::env(VIEW_CHECK_TOLERANCE) --out $lib --report $report]
+    --tolerance $::env(VIEW_CHECK_TOLERANCE) --mode $mode --out $lib --report $report]
   return [llength $changed]
 }
