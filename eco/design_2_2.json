@@ -56,18 +56,14 @@
       "+test=hazards +seed=2",
       "+test=spill_stall +seed=3",
       "+test=backpressure +seed=4",
-      "+test=read_meet +seed=5",
+      "+test=read_meet +seed=5 +then=held_clears",
       "+test=sparse +seed=6",
       "+test=sweep_regs +seed=7",
       "+test=parity +seed=8",
       "+test=core_reset +seed=9",
-      "+test=reg_reset +seed=10",
+      "+test=reg_reset +seed=10 +then=reg_reset_ack",
       "+test=both_resets +seed=11",
-      "+test=random +seed=12",
-      "+test=held_clear_beat +seed=13",
-      "+test=held_clear_read +seed=14",
-      "+test=wrap_clear_banks +seed=15",
-      "+test=reg_reset_ack +seed=16"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

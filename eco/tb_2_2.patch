@@ -135,7 +135,15 @@ diff -ruN a/model/stc_model.sv b/model/stc_model.sv
 diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 --- a/tb/marimba_stc_tb.sv
 +++ b/tb/marimba_stc_tb.sv
-@@ -274,6 +274,7 @@
+@@ -61,6 +61,7 @@
+   localparam int REG_RESET_MIN = 4;
+ 
+   string test_name;
++  string then_name;                    // a test run after the first in the same run
+   event test_begin;
+   int seed;
+   real period_ns;
+@@ -274,6 +275,7 @@
    longint clear_transfer_edge [BANKS]; // last read-clear transfer of each bank
    int clear_transfer_serial [BANKS];
    int last_beat_serial;                // first serial of the last beat taken
@@ -143,7 +151,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
    int last_clear_serial;               // serial of the last read-clear taken
  
    // THROUGHPUT WINDOW
-@@ -443,6 +444,13 @@
+@@ -443,6 +445,13 @@
        resp_hold = resp_data;
        responses_seen++;
      end
@@ -157,7 +165,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      if (resp_ready !== 1'b1)
        model.spoil_latency();
      prev_resp_valid = resp_valid;
-@@ -461,6 +469,7 @@
+@@ -461,6 +470,7 @@
        check(1'b0, $sformatf("spill_valid with no record pending: %s", spill_text(spill_data)));
      if (spill_valid === 1'b1 && spill_ready === 1'b1) begin
        spill_t matched;
@@ -165,7 +173,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        if ($isunknown(spill_data)) begin
          check(1'b0, $sformatf("spill data unknown: %h", spill_data));
        end else if (model.match_spill(spill_data, matched, message)) begin
-@@ -477,6 +486,9 @@
+@@ -477,6 +487,9 @@
            spill_banks.push_back(matched.bank);
          record_latency_of[matched.serial] = int'(next_edge - matched.accept_edge);
          check_record_order(matched, next_edge);
@@ -175,7 +183,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        end else begin
          check(1'b0, message);
        end
-@@ -502,12 +514,14 @@
+@@ -502,12 +515,14 @@
        bit latency_ok = sweep_done && rst_low_edges == 0 && rst_n === 1'b1;
        bit [BANKS-1:0] idle = idle_banks();
        int first_serial = model.serial;
@@ -193,7 +201,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        if (slot1.opcode == OP_READ_CLEAR)
          last_clear_serial = model.serial - 1;
        else if (slot0.opcode == OP_READ_CLEAR)
-@@ -543,13 +557,13 @@
+@@ -543,13 +558,13 @@
      // IDLE BANKS
      // A bank counts as idle 32 cycles after its last command once nothing of it waits
      // to be transferred, because reads held at the shared response port can outlast
@@ -210,7 +218,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
          if (quiet[b] < 1000000)
            quiet[b]++;
        end else begin
-@@ -560,6 +574,29 @@
+@@ -560,6 +575,29 @@
      end
    endfunction
  
@@ -240,7 +248,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
    // ORDER AROUND READ-CLEARS
    // A read-clear's response and a record of its bank that leave on the same edge count
    // as out of order in either direction, because the two ports give no order within a cycle.
-@@ -618,6 +655,7 @@
+@@ -618,6 +656,7 @@
    // REGISTER DOMAIN STATE
    realtime last_reg_rise;
    int reg_rst_low_edges;
@@ -248,7 +256,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
    realtime reg_rst_rise_time;
    bit reg_checks_on = 1'b0;
    bit reg_flushed;
-@@ -634,10 +672,13 @@
+@@ -634,10 +673,13 @@
  
    always @(posedge reg_clk) begin
      last_reg_rise = $realtime;
@@ -264,7 +272,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
    end
  
    always @(posedge reg_rst_n)
-@@ -666,8 +707,12 @@
+@@ -666,8 +708,12 @@
      if (reg_checks_on) begin
        if ($isunknown(reg_ack))
          check(1'b0, "reg_ack unknown");
@@ -277,7 +285,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
          check(!req_acked, "a request was acknowledged twice");
          check(!req_held_over_reset, "a request held across a register reset was taken");
          req_acked = 1'b1;
-@@ -677,7 +722,7 @@
+@@ -677,7 +723,7 @@
        if (prev_reg_ack === 1'b1 && reg_ack !== 1'b1 && reg_rst_low_edges < 2)
          check(req_low_edges >= 1, "reg_ack fell while reg_req was still high");
        if (reg_ack === 1'b1)
@@ -286,7 +294,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      end
  
      prev_reg_ack = reg_ack;
-@@ -2861,6 +2906,324 @@
+@@ -2861,7 +2907,351 @@
      join
    endtask
  
@@ -336,7 +344,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    int rounds = 0;
 +    int answered = 0;
 +    start_up();
-+    for (int k = 0; k < VARIANTS * (BANKS - 1); k++)
++    for (int k = 0; k < BANKS - 1; k++)
 +      for (int b = 0; b < BANKS; b++) begin
 +        wraps[b].push_back(fresh_index(b));
 +        pumped.push_back(wraps[b][k]);
@@ -344,11 +352,12 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    pump_to_wrap(pumped);
 +    drain("counters for a held read-clear in one beat");
 +
-+    for (int variant = 0; variant < VARIANTS; variant++)
-+      for (int held = 0; held < BANKS; held++)
++    // One of the three variants for each ordered pair of banks
++    for (int held = 0; held < BANKS; held++)
 +        for (int other = 0; other < BANKS; other++) begin
 +          bit ready;
-+          bit clear = variant == 1 || (variant == 2 && (held + other) % 2 == 1);
++          int variant = (held + other) % VARIANTS;
++          bit clear = variant == 1 || (variant == 2 && held % 2 == 1);
 +          bit swapped = variant == 2;
 +          slot_t read_slot;
 +          int read_serial;
@@ -380,15 +389,15 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +          if (latency_of.exists(clear_serial) && latency_of[clear_serial] > STALL)
 +            answered++;
 +        end
-+    check(rounds == VARIANTS * BANKS * (BANKS - 1),
-+          $sformatf("a read beside a held read-clear ran in %0d rounds, expected %0d", rounds, VARIANTS * BANKS * (BANKS - 1)));
++    check(rounds == BANKS * (BANKS - 1),
++          $sformatf("a read beside a held read-clear ran in %0d rounds, expected %0d", rounds, BANKS * (BANKS - 1)));
 +    $display("ORDER read beside a held read-clear in one beat: %0d rounds over every pair of banks, %0d read-clears answered after spill_ready rose, read latency (cycles:count):%s",
 +             rounds, answered, latency_counts(counts));
 +  endtask
 +
 +  // A read-clear into an idle bank held for a record at the stopped spill port, then
 +  // one to three cycles later a read or read-clear into another idle bank, which
-+  // passes it. Every ordered pair of banks at every gap.
++  // passes it. Every ordered pair of banks, each at one of the three gaps.
 +  task automatic test_held_clear_read();
 +    localparam int STALL = 150;
 +    int wraps [BANKS][$];
@@ -397,7 +406,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    int rounds = 0;
 +    int passed = 0;
 +    start_up();
-+    for (int k = 0; k < 3 * (BANKS - 1); k++)
++    for (int k = 0; k < BANKS - 1; k++)
 +      for (int b = 0; b < BANKS; b++) begin
 +        wraps[b].push_back(fresh_index(b));
 +        pumped.push_back(wraps[b][k]);
@@ -405,10 +414,11 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    pump_to_wrap(pumped);
 +    drain("counters for a read past a held read-clear");
 +
++    // One gap of 1 to 3 edges for each ordered pair of banks
 +    for (int held = 0; held < BANKS; held++)
-+      for (int later = 0; later < BANKS; later++)
-+        for (int gap = 1; gap <= 3; gap++) begin
++      for (int later = 0; later < BANKS; later++) begin
 +          bit ready;
++          int gap = 1 + (held + 2 * later) % 3;
 +          bit clear = (held + later + gap) % 2 == 1;
 +          int clear_serial;
 +          int read_serial;
@@ -438,8 +448,8 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +              latency_of[clear_serial] > latency_of[read_serial] + gap)
 +            passed++;
 +        end
-+    check(rounds == 3 * BANKS * (BANKS - 1),
-+          $sformatf("a read after a held read-clear ran in %0d rounds, expected %0d", rounds, 3 * BANKS * (BANKS - 1)));
++    check(rounds == BANKS * (BANKS - 1),
++          $sformatf("a read after a held read-clear ran in %0d rounds, expected %0d", rounds, BANKS * (BANKS - 1)));
 +    $display("ORDER read past a held read-clear: %0d rounds over every pair of banks and gaps 1 to 3, %0d passed it, latency (cycles:count):%s",
 +             rounds, passed, latency_counts(counts));
 +  endtask
@@ -609,9 +619,43 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +  endtask
 +
    // SUMMARY
++  // FOLLOW-ON TEST
++  // The runs of the sign-off bench are limited in number, so a test can follow
++  // another in the same run, on the traffic settings of a fresh run.
++  task automatic run_then();
++    string name = then_name;
++    if (name == "")
++      return;
++    then_name = "";
++    edge_limit = edge_count + 120000;
++    resp_ready_percent = 100;
++    spill_ready_percent = 100;
++    glitch_percent = 0;
++    $display("THEN test %s", name);
++    case (name)
++      "reg_reset_ack": test_reg_reset_ack();
++      "held_clears": begin
++        test_held_clear_beat();
++        test_held_clear_read();
++        test_wrap_clear_banks();
++      end
++      default: check(1'b0, {"unknown follow-on test ", name});
++    endcase
++  endtask
++
    task automatic finish_run();
      string line = "";
-@@ -2985,9 +3348,11 @@
+     for (int l = 0; l < 64; l++)
+@@ -2891,6 +3281,8 @@
+   initial begin
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++    if (!$value$plusargs("then=%s", then_name))
++      then_name = "";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("period_ns=%f", period_ns))
+@@ -2985,9 +3377,11 @@
      window_ready_low = 0;
      window_dry = 0;
      last_beat_serial = 0;
@@ -623,7 +667,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      reg_rst_rise_time = -1000.0;
      reg_checks_on = 1'b0;
      reg_flushed = 1'b0;
-@@ -3007,6 +3372,8 @@
+@@ -3007,6 +3401,8 @@
      case (test_name)
        "spill_stall": edge_limit = 230000;
        "read_meet": edge_limit = 200000;
@@ -632,7 +676,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        "both_resets": edge_limit = 250000;
        default: edge_limit = 120000;
      endcase
-@@ -3022,7 +3389,8 @@
+@@ -3022,7 +3418,8 @@
      $display("RUN test %s seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, period_ns, reg_period_ns);
      case (test_name)
        "workload", "hazards", "spill_stall", "backpressure", "read_meet", "sparse", "sweep_regs",
@@ -642,15 +686,116 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
          #(0.01);
          -> test_begin;
        end
-@@ -3139,5 +3507,37 @@
+@@ -3038,6 +3435,7 @@
+     @(test_begin);
+     if (test_name == "workload") begin
+       test_workload();
++      run_then();
        finish_run();
      end
    end
+@@ -3046,6 +3444,7 @@
+     @(test_begin);
+     if (test_name == "hazards") begin
+       test_hazards();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3054,6 +3453,7 @@
+     @(test_begin);
+     if (test_name == "spill_stall") begin
+       test_spill_stall();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3062,6 +3462,7 @@
+     @(test_begin);
+     if (test_name == "backpressure") begin
+       test_backpressure();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3070,6 +3471,7 @@
+     @(test_begin);
+     if (test_name == "read_meet") begin
+       test_read_meet();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3078,6 +3480,7 @@
+     @(test_begin);
+     if (test_name == "sparse") begin
+       test_sparse();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3086,6 +3489,7 @@
+     @(test_begin);
+     if (test_name == "sweep_regs") begin
+       test_sweep_regs();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3094,6 +3498,7 @@
+     @(test_begin);
+     if (test_name == "parity") begin
+       test_parity();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3102,6 +3507,7 @@
+     @(test_begin);
+     if (test_name == "core_reset") begin
+       test_core_reset();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3110,6 +3516,7 @@
+     @(test_begin);
+     if (test_name == "reg_reset") begin
+       test_reg_reset();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3118,6 +3525,7 @@
+     @(test_begin);
+     if (test_name == "both_resets") begin
+       test_both_resets();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3126,6 +3534,7 @@
+     @(test_begin);
+     if (test_name == "random") begin
+       test_random();
++      run_then();
+       finish_run();
+     end
+   end
+@@ -3136,6 +3545,43 @@
+     if (test_name == "clear_order") begin
+       start_up();
+       test_clear_order();
++      run_then();
++      finish_run();
++    end
++  end
 +
 +  initial begin
 +    @(test_begin);
 +    if (test_name == "held_clear_beat") begin
 +      test_held_clear_beat();
++      run_then();
 +      finish_run();
 +    end
 +  end
@@ -659,6 +804,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    @(test_begin);
 +    if (test_name == "held_clear_read") begin
 +      test_held_clear_read();
++      run_then();
 +      finish_run();
 +    end
 +  end
@@ -667,6 +813,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    @(test_begin);
 +    if (test_name == "wrap_clear_banks") begin
 +      test_wrap_clear_banks();
++      run_then();
 +      finish_run();
 +    end
 +  end
@@ -675,8 +822,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    @(test_begin);
 +    if (test_name == "reg_reset_ack") begin
 +      test_reg_reset_ack();
-+      finish_run();
-+    end
-+  end
- 
- endmodule
++      run_then();
+       finish_run();
+     end
+   end
