@@ -399,7 +399,8 @@ its bank in the output register while reads of the other bank pass it, and
 once the count has wrapped the oldest-first select takes a newer read first.
 No width of the arrival count is enough, because the hold has no time limit.
 The release 1.1 RTL therefore gates ``head_valid`` of every bank with the OR
-of the eight holds.
+of the eight holds. Release 2.2 gives the held bank a fresh count instead
+(see Release 2.2 per-bank hold).
 
 No reload of ``earlier`` (``order_no_reload``, ``order_no_reload_underflow``).
 Without the reload at the transfer of the oldest read-clear, the records made
@@ -430,3 +431,224 @@ The model has no cycle timing, so it checks the order and not the latencies
 of the release 1.1 plan. It also leaves out the full sizes (eight banks and
 queues of four), the tie-break by acceptance stamp, and more than one
 operation in flight in a bank.
+
+
+Release 2.2 per-bank hold
+-------------------------
+
+In release 2.2 a read-clear held for records of its bank stops only the
+response queue of its own bank. A read-clear at the head of its queue is held
+while ``earlier`` of its bank is not zero (``response_hold``). The heads of
+the other banks stay valid and pass it.
+
+A read-clear at the head of its queue while the output register holds a
+read-clear of the same bank (``out_read_clear``) is not held. The response
+unit stops every queue for that cycle instead (``behind_read_clear``). No
+response of any bank moves into the output register then, nothing passes the
+read-clear and its bank takes no new count, because it waits for no record.
+On the edge that transfers the read-clear in the output register, ``earlier``
+is reloaded. If records lie between the two read-clears, the second one is
+then held for records like any other.
+
+A response that passes a held read-clear leaves it with an arrival count that
+keeps ageing, and release 1.1 stopped every bank for that reason. Release 2.2
+gives the held bank a new count instead:
+
+- while bank b is held, ``fresh[b]`` takes the count given to the responses
+  that arrive on each edge, and ``covered[b]`` takes the number of entries in
+  the bank's queue after the edge;
+- once the hold has ended, the oldest-first select uses ``fresh[b]`` for the
+  head of the bank while ``covered[b]`` is not zero, and ``covered[b]`` falls
+  by one at each pop of the bank;
+- when a hold ends and no response arrived on the previous edge, the count
+  steps once more, so later arrivals do not tie with the released responses.
+
+A held read-clear and the responses behind it therefore count as reaching the
+hub on the edge that ends its wait for records. Nothing else may pass an
+older response. This is the order of the Marimba-STC interface, section
+Response port. The arrival count is 7 bits wide.
+
+Model
+~~~~~
+
+The patch ``eco/murphi_2_2.patch`` applies with ``patch -p1`` to the
+release 1.1 copy of ``model/murphi`` and makes the release 2.2 hold the
+default. ``make holds-model`` applies it with the other release 2.2 patches
+and runs the table below. Each part can be taken out with a constant, and
+``HOLD_1_1`` in the Makefile sets the six constants that give back the
+release 1.1 hold.
+
+============================  =====  =====  ==============================================================
+constant                      2.2    1.1    meaning
+============================  =====  =====  ==============================================================
+``HOLD_OWN_QUEUE_ONLY``       true   false  a hold for records stops only its own queue
+``OUTPUT_STOPS_EVERY_QUEUE``  true   false  a wait for the output register stops every queue for the step
+``OUTPUT_HOLD_OWN_BANK``      true   false  that wait asks for a read-clear of its own bank
+``FRESH_COUNTS``              true   false  responses of a released bank take the count then
+``COVER_QUEUE``               true   true   the count at release covers the whole queue
+``RELEASE_BUMP``              true   false  the count steps at the end of a hold
+``ARRIVAL_AT_RELEASE``        true   false  the order check moves a released bank last
+``LOOSE_ORDER_CHECK``         false  false  flag only what is wrong by either order
+============================  =====  =====  ==============================================================
+
+With ``OUTPUT_STOPS_EVERY_QUEUE`` set to false, the wait for the output
+register is a term of the bank's hold, as in release 1.1, and the other
+banks pass it.
+
+The model has no edges. A hold for records ends in the step that transfers
+the record it waits for, and in that step the bank's waiting responses take
+the current count and the count steps once. No response reaches the hub in
+such a step, so the step is always taken.
+
+The stop for the output register is a guard on the two rules that load the
+register. While a read-clear at the head of a queue has a read-clear of its
+bank in the register, the register can only be emptied, as in the RTL, which
+loads nothing on the edge that transfers the first read-clear. The waiting
+read-clear takes no count and keeps its place.
+
+The arrival count is kept as an age for each waiting response, the steps of
+the count since it reached the hub, modulo ``STAMP_MOD``. The select compares
+ages as it compared counts before. States that differ only in the value of
+the count are one state, and so are states that differ only in ages that are
+never read again (those of a held bank and those covered by the count at
+release). The release 1.0 runs keep their verdicts, with 2,054,080 states for
+``msg_spill`` and 582,688 for ``msg_responses``.
+
+The order check keeps the waiting responses in a list in arrival order. When
+a hold for records ends, the bank's responses move to the end of the list,
+because they count as reaching the hub then. The output register must take
+the first response in the list among those that may leave. A read-clear that
+waits only for one of its bank in the output register is counted with them,
+so a response that passes it is flagged. We also keep a second list in plain
+arrival order for the loose check, which flags a response only when it is
+taken ahead of one that came first in both lists. The runs that take out a
+part of the count use the loose check, so each error they find is an error
+by either reading of the order.
+
+We check in addition that ``covered`` never exceeds the responses waiting in
+the bank's queue. The cover of release 1.1 for a read held behind a
+read-clear of the other bank no longer describes the design. It is replaced
+by three covers that each passing run must hit:
+
+- a read taken from its queue while a read-clear of the other bank is held
+  for records;
+- a response taken ahead of a released read-clear that was held when the
+  response reached the hub;
+- a response of the other bank waiting while every queue stops behind a
+  read-clear in the output register.
+
+The other three covers of release 1.1 stay. One of them is a read-clear
+behind one of its bank in the output register with a record between the two,
+which turns into a hold for records at the transfer. The main run and the
+stamp run keep the constants of release 1.1, except that the stamp run uses
+six arrival counts instead of five.
+
+Results
+~~~~~~~
+
+Measured with ``make`` in the patched copy on 4 threads, with other jobs on
+the machine (load average 10 to 15 on 15 cores). The whole table, release
+1.0 runs and compiles included, took 16 minutes. Each run that must fail
+changes the stamp run, except the last four.
+
+=====================  ===================================  ==========  =====  =========================================
+run                    constants changed                    states      time   result
+=====================  ===================================  ==========  =====  =========================================
+``order_main``         main run                             6,987,168   109 s  no error
+``order_held_stamp``   stamp run, six counts                10,885,568  167 s  no error
+``order_stamp_small``  five counts                          429,839     5 s    response ahead of an older one
+``order_no_fresh``     no count at release, loose check     1,934,014   24 s   response ahead of an older one
+``order_head_fresh``   count at release for the head only   2,956,322   40 s   response ahead of an older one
+``order_no_bump``      no step at release, loose check      43,661      0 s    response ahead of an older one
+``order_output_hold``  output wait held with its own queue  34,236      0 s    response ahead of an older one
+``order_hold_1_1``     release 1.1 hold, five counts        2,480,512   32 s   new cover not hit
+``order_shallow``      one response credit                  249,600     3 s    cover not hit
+``order_bank_clock``   counts on the bank clock             945         0 s    record held with no read-clear ahead
+``order_no_reload``    no reload of ``earlier``             1,305       0 s    count check fails
+``order_stale_head``   head read from an empty queue, 1.1   12,430      0 s    responses stopped with no read-clear queued
+=====================  ===================================  ==========  =====  =========================================
+
+``order_old_earlier``, ``order_old_later`` and ``order_no_reload_underflow``
+give the verdicts of release 1.1. As before, a run that stops at an error
+explores a number of states that changes from one run to the next.
+
+The stamp run passes with six counts and fails with five. With two banks of
+two responses, the oldest head can be older than three younger waiting
+responses and one step at the end of a hold of each bank, which makes five
+steps. The stop for the output register adds no step. At full size the same
+count gives 31 arrival edges and 8 steps, 39 in all. The hub compares counts
+modulo 128 and takes a difference in the upper half as older, so 39 is
+within the 63 it can tell apart. The 6-bit count of release 1.1 could tell
+apart 31 and would not be enough.
+
+``order_hold_1_1`` runs the release 1.1 hold in this model. It passes every
+order check with five counts, and the first of the new covers is never hit
+because no read passes a held read-clear. The run must fail with that cover
+not hit.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Five counts (``order_stamp_small``). Bank 0 sends a read-clear and a read.
+Bank 1 sends an update that wraps, a read-clear held for its record, and a
+read. When the record is transferred the count steps, so the read-clear of
+bank 0 is five steps old and looks the newest. The select takes the released
+read-clear of bank 1 ahead of it.
+
+No count at release (``order_no_fresh``, which replaces ``order_own_hold`` of
+release 1.1). Bank 0 sends an update that wraps, a read-clear held for its
+record and a read. A read-clear and a read of bank 1 pass them and leave.
+After the record is transferred and one more read of bank 1 arrives, the
+stored count of the read-clear of bank 0 is six steps old and has wrapped.
+The select takes the new read of bank 1, which came after it by arrival and
+by release. A wider count does not help, because a hold for records lasts as
+long as the spill port stalls.
+
+Count at release for the head only (``order_head_fresh``). Bank 1 sends an
+update that wraps, a read-clear held for its record and a read behind it. A
+read of bank 0 passes them. When the record is transferred only the
+read-clear takes the new count, and the read keeps its stored count, which
+has aged through the hold. After two more reads of bank 0 and one of bank 1
+that count wraps, and the select takes a later read of bank 0 ahead of it.
+The count at release must cover every response in the queue.
+
+No step at release (``order_no_bump``). Bank 1 sends an update that wraps and
+a read-clear held for its record. When the record is transferred, the
+read-clear takes the count of that step. A read-clear of bank 0 that arrives
+next takes the same count, and the tie goes to bank 0, ahead of the
+read-clear of bank 1 that reached the hub and was released before it. The
+model breaks ties by bank. The hub breaks them by acceptance stamp, which
+goes wrong in the same way when the later response was accepted first and
+was delayed in its bank.
+
+Output wait held with its own queue (``order_output_hold``). Here a
+read-clear of the same bank in the output register is a term of
+``response_hold``, and the other banks pass it. Bank 1 sends two
+read-clears and bank 0 then sends a read. The first read-clear enters the
+output register and holds the second, which waits for no record. On the edge
+that transfers the first, the second is still held and the register takes
+the read of bank 0, which reached the hub after it. The second read-clear has
+lost its place, which the interface does not allow. The RTL therefore stops
+every queue on that edge.
+
+Stale head of an empty queue (``order_stale_head``). With the release 2.2
+hold, a stale read-clear bit would hold only its own empty queue and stop no
+response. The run keeps the release 1.1 hold, so it still shows why the RTL
+gates ``head_read_clear`` with a non-zero count, which release 2.2 keeps. The
+same gate keeps ``behind_read_clear`` to read-clears still in a queue.
+
+The model gives every arrival a count of its own and never ends a hold in a
+step where a response arrives. It therefore does not check the case in which
+the step is left out because a response arrived on the edge that ended the
+hold, ties of responses that reach the hub on one edge, or the tie-break by
+acceptance stamp. Two holds do not end on one edge in the RTL, because only
+the transfer of a record ends a hold and the spill port transfers one record
+an edge.
+
+The model has no cycle timing. The stop for the output register lasts as
+long as the read-clear there is not transferred, and the register stays
+empty on the edge that transfers it, so two read-clears of a bank back to
+back cost one cycle at the port. We check the order and not that cycle or
+the latency of the interface. The select compares ages with the current
+count, and the bound above for the hub's compare of two heads is derived by
+hand.
