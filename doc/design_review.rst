@@ -350,14 +350,13 @@ through the plan and the routed release 1.0 database.
        none either, and the output register loads an all-zero response
        without popping a queue.
      - serious
-     - A waiting read-clear stops every response queue, so no response
-       passes it and the waiting responses stay within the bound of release
-       1.0.
+     - Release 2.2: the responses of a held bank take the arrival count of
+       each edge of the hold, and the count has 7 bits (finding 47).
+       Release 1.1 stopped every response queue instead, which broke the
+       latency of reads into idle banks.
      - Found by reading the first patch and shown in a separate simulation
-       of its response unit, not by a bench run. The bench checks every
-       response against the reference model, and the runs with read-clears
-       and ``spill_ready`` stalls (``spill_stall``, ``backpressure``,
-       ``random``) pass on the fixed patch.
+       of its response unit, not by a bench run. The message model's run
+       ``order_no_fresh`` finds it (doc/models.rst).
    * - 29
      - The first patch found the records of a bank in the hub by scanning
        the hub FIFO on every cycle, and the hold then took about 450 ps
@@ -649,6 +648,88 @@ These came up when the project's checks were run on the third 2.1 trial
        ``clkbuf_leaf_8_clk`` by 0.378 um and left no piece beyond access.
      - The rule report's trunk part on the 2.1 database.
 
+Findings on release 2.1 at the ports
+------------------------------------
+
+These cases were worked through the release 2.1 RTL and failed. Release
+2.2 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - A read into an idle bank waits while a read-clear of another bank
+       waits for records, because ``head_valid`` of every bank was gated
+       with the OR of the eight holds. With ``spill_ready`` low for 150
+       cycles the read left 151 cycles after acceptance, sent in one beat
+       with the read-clear or one to three cycles after it.
+     - serious
+     - ``head_valid[b]`` is gated by the bank's own hold. While bank b is
+       held, ``fresh[b]`` takes the arrival count of each edge and
+       ``covered[b]`` the responses of the bank then queued, which use it
+       once the hold ends. The count steps once more when a hold ends after
+       an edge with no arrival, and has 7 bits, since valid heads can lie 40
+       counts apart (the plan, section Order among banks).
+     - ``held_clear_beat`` and ``held_clear_read``, every ordered pair of
+       banks; both fail on the 2.1 RTL (``make holds-bench-release-2-1``).
+   * - 48
+     - Read-clears of different banks left at most every other cycle,
+       because a read-clear was held while the output register held a
+       read-clear of any bank. Update and read-clear pairs sent to four idle
+       banks back to back returned after 17 to 20 cycles, where 12 is the
+       bound.
+     - serious
+     - The output register flags the bank of its read-clear
+       (``out_read_clear``). The hold counts records only, and the response
+       unit stops every queue for the one cycle in which a read-clear waits
+       behind one of its own bank in the output register.
+     - ``wrap_clear_banks``, eight rounds of eight banks: every record at 8
+       cycles and every read-clear at 10.
+   * - 49
+     - With the mask of finding 47 taken off, a read-clear held one cycle
+       behind a read-clear of its bank in the output register would be
+       passed by younger responses of other banks and take a fresh count,
+       so it would lose its place although it waits for no record.
+     - moderate
+     - The one-cycle stop of finding 48 holds every queue, not only the
+       read-clear's.
+     - Found by reading the mended RTL. The message model's run
+       ``order_output_hold`` finds a response sent ahead of an older one
+       without the stop. The bench checks no order among banks beyond idle
+       reads and slot order, so no bench run fails without it.
+   * - 50
+     - The register port acknowledged while the register logic was in
+       reset. The port register leaves reset one edge before the logic, and
+       the access state machine's ``take`` ignored the logic reset, so a
+       request raised after the release was acknowledged on edge 3, taken
+       again on edge 4, and ``reg_ack`` stayed high for a master that drops
+       ``reg_req`` as soon as it sees the acknowledge.
+     - serious
+     - ``take`` is gated by the logic reset. The core's port registers
+       (``cmd_ready``, ``resp_valid``, ``spill_valid`` and their data) load
+       only from state that the logic reset holds empty.
+     - ``reg_reset_ack``, 30 cases of release phase and request edge; the
+       bench now checks every acknowledge against the logic reset and
+       ``reg_ack`` on the first edge that samples ``reg_req`` low.
+   * - 51
+     - The views stage stopped on the first 2.2 build: the measurement of
+       ``spill_ready``'s setup followed the data slew up to 1.22 ps apart
+       from the model writer's tables, with and without the output-to-output
+       arcs alike, and the writer's hold table of ``spill_ready`` already
+       had the arcs.
+     - moderate
+     - ``VIEW_CHECK_ARCS = 2`` adds the arcs' change at each point to a
+       table that the measurement without them gives at zero slew, keeps one
+       that the measurement with them gives there, and stops on any other.
+     - The views read-back on the 2.2 database; ``make model-checks-fails``
+       shows the mode stop on a case 1 ps off at zero slew.
+
 Known gaps of the bench
 -----------------------
 
@@ -668,3 +749,11 @@ These were seen while the bench was extended and are not covered yet.
 - A log clear whose write spans a core reset is applied to the model at the
   acknowledge, which would be wrong if errors were logged between the reset
   and the acknowledge. No run does this.
+- The monitor counts a bank idle 32 quiet cycles after its last command,
+  and the interface promises it after 48. A run that left a bank queue full
+  of updates could then be judged by a latency bound that the interface
+  does not give. No run failed this way, and the existing ``reg_reset`` run
+  relies on the 32.
+- The order of responses of different banks is checked only for reads
+  into idle banks and for slot order. The order among busy banks, and a
+  read-clear's place after its hold, are not checked by the bench.

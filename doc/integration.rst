@@ -6,20 +6,29 @@ strip of 2,054.16 by 171.18 um (12:1) that lies between the link layer and
 the bulk-memory partition. The logic and the eight ``fakeram7_2048x39``
 SRAMs fill a core with rows at the west end. The rest of the strip has no
 rows and carries only the block's power grid, so the chip can route over
-most of it. These notes are for release 2.1 and give what is needed to place
+most of it. These notes are for release 2.2 and give what is needed to place
 the block, connect it, time it at the top and feed its supplies. The design
 itself is described in the Marimba-STC plan, and the behaviour at the ports
 in the Marimba-STC interface.
 
-Figures are named by the run that made them. "The release 2.1 run" is
-``make signoff`` with ``THREADS=8`` on a clean checkout of the release 2.1
-commit, which the README names (runs/release_2_1.rst). It builds releases
-1.0, 1.1, 1.2 and 2.0 and checks that their final DEFs are unchanged,
-builds release 2.1 in full (build/chains and its views), runs the project's
-checks on it (``make chains-checks``, reports in build/chains/checks) and
-signs off ``marimba_stc_chains`` (build/signoff). Release 2.1 keeps the
-pins, outline, supply pins and feed points of releases 1.2 and 2.0; what
-changes for the chip is in Changes in release 2.1.
+Figures are named by the run that made them. "The release 2.2 run" is
+``make signoff`` with ``THREADS=8`` on a clean checkout of the release 2.2
+commit, which the README names (runs/release_2_2.rst). It builds releases
+2.1 and 2.2 in full (build/chains and build/holds, with their views),
+checks that the final 2.1 DEF is that of the release 2.1 run, runs the
+project's checks on release 2.2 (``make holds-checks``, reports in
+build/holds/checks) and signs off ``marimba_stc_holds`` (build/signoff).
+Release 2.2 keeps the pins, outline, supply pins and feed points of
+releases 1.2 to 2.1; what changes for the chip is in Changes in release
+2.2.
+
+"The release 2.1 run" is ``make signoff`` with ``THREADS=8`` on a clean
+checkout of the release 2.1 commit, which the README names
+(runs/release_2_1.rst), where ``make signoff-2.1`` now stands for it. It
+builds releases 1.0, 1.1, 1.2 and 2.0 and checks that their final DEFs are
+unchanged, builds release 2.1 in full (build/chains and its views), runs the
+project's checks on it (``make chains-checks``, reports in
+build/chains/checks) and signs off ``marimba_stc_chains`` (build/signoff).
 
 "The release 2.0 run" is
 ``make signoff`` with ``THREADS=8`` on a clean checkout of the release 2.0
@@ -52,6 +61,32 @@ the project's checks on that database (``make eco-checks``, reports in
 build/eco/checks) and signs off the configuration ``marimba_stc_eco1``
 (build/signoff). "Release 1.0" is the sign-off run of commit 1b25767,
 recorded in Closure and release 1.0, and is quoted only for comparison.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 mends the response order around read-clears and the register
+port's reset (the Marimba-STC plan, section Release 2.2: per-bank
+read-clear hold), and builds the block again with the settings of release
+2.1. For the chip:
+
+- A read-clear that waits for records of its bank no longer holds the
+  responses of other banks. A read into an idle bank keeps its 7 or 8
+  cycles while another bank's read-clear waits for ``spill_ready``, and
+  update and read-clear pairs sent to several banks back to back each
+  return in 10 cycles. The held read-clear counts as reaching the response
+  unit on the edge that ends its wait (the interface, section Response
+  port).
+- The register port no longer acknowledges while its logic is in reset.
+  The first request after ``reg_rst_n`` rises is acknowledged on the fourth
+  edge or later, and taken once.
+- Ports, pins, pin order, outline, supply pins and feed points are those of
+  releases 1.2 to 2.1, so the abstract does not change. Sign-off's frozen
+  check compares the 2.2 layout with the final 2.1 DEF.
+- Cells, places, the clock tree, the wires and the scan chains are new, so
+  the timing views, the SPEF and the test patterns must be taken again.
+  The eight ``clk`` chains cross between gates 16, 21, 19, 26, 45, 23, 23
+  and 25 times.
 
 Changes in release 2.1
 ----------------------
@@ -162,8 +197,9 @@ Read-clear ordering. A read-clear's response leaves after every record of
 its bank made by an earlier update, and a record made by a later update of
 the bank leaves after that response. For the chip this means:
 
-- While a read-clear waits for earlier records of its bank, no response of
-  any bank leaves the block. Reads of other banks wait behind it too.
+- While a read-clear waits for earlier records of its bank, the responses
+  of other banks pass it. It then counts as reaching the response unit on
+  the edge that ends its wait (the interface, section Response port).
 - An update that wraps and a read-clear of the same counter, sent in one beat
   to an idle bank, leave with the record 8 cycles and the response 10 cycles
   after the acceptance edge. The bound for this case is 12 cycles, where it

@@ -8,7 +8,7 @@ field that wraps sends a spill record to the wide-counter store in the
 bulk-memory partition. A slow register port on its own clock gives software
 the status, the parity error log and error injection.
 
-This document is what is seen at the ports and registers of release 1.1. It
+This document is what is seen at the ports and registers of release 2.2. It
 is written to verify from. The implementation is described in the Marimba-STC
 plan.
 
@@ -125,30 +125,35 @@ Responses of one bank leave in acceptance order. Bank 0 holds indices 0 to
 the response unit sends the one that reached it first. Responses that reach
 it in the same cycle leave in acceptance order when all of them were
 accepted within three cycles of one another. Otherwise their order is free,
-and the tag identifies each response. While a read-clear at the head of its
-bank's responses waits for spill records of its bank (see Read-clear
-ordering), no response of any bank leaves the block.
+and the tag identifies each response. A read-clear at the head of its bank's
+responses that waits for spill records of its bank (see Read-clear ordering)
+takes no part while it waits, and the responses of other banks pass it. It
+and the responses of its bank behind it count as reaching the unit on the
+edge that ends its wait.
 
-Latency. A read or read-clear into an idle bank, with no earlier response
-waiting and ``resp_ready`` high, is transferred 7 or 8 cycles after its
-acceptance edge, and never later than 10. For a read-clear this also needs
-that no record of its bank waits in the block (see Read-clear ordering). A
-bank is idle when it has no queued or in-flight operation, its spill queue is
-empty and every one of its response credits has come back. Seen at the
-ports, a bank is idle once every response and record of it has been
-transferred and 48 cycles have passed since the last of them and since its
-last acceptance. Every bank is idle
-once the block has been sent no command for 256 cycles with ``resp_ready`` and
-``spill_ready`` high throughout, because it holds at most 128 waiting reads
-and sends one response a cycle. In every other case the latency depends on the
-load and is not bounded by this document. The response port sends at most one
-response a cycle, so reads that meet there wait in turn.
+Latency. A read or read-clear into an idle bank is transferred 7 or 8 cycles
+after its acceptance edge, and never later than 10, when ``resp_ready`` is
+high and no earlier response waits until then. A read-clear of another bank
+that waits for records of its bank counts as waiting only from the edge that
+ends its wait. For a read-clear the bound also needs that no record of its
+own bank waits in the block (see Read-clear ordering). A bank is idle when it
+has no queued or in-flight operation, its spill queue is empty and every one
+of its response credits has come back. Seen at the ports, a bank is idle once
+every response and record of it has been transferred and 48 cycles have
+passed since the last of them and since its last acceptance. Every bank is
+idle once the block has been sent no command for 256 cycles with
+``resp_ready`` and ``spill_ready`` high throughout, because it holds at most
+128 waiting reads and sends one response a cycle. In every other case the
+latency depends on the load and is not bounded by this document. The
+response port sends at most one response a cycle, so reads that meet there
+wait in turn.
 
 A read or read-clear into an idle bank reaches the response unit before any
-response accepted on a later edge, also while ``resp_ready`` is low. Two sent
-in one beat to two idle banks, with no earlier response waiting, reach it in
-the same cycle and leave in slot order, unless one of them is a read-clear
-that waits for records of its bank.
+response accepted on a later edge, also while ``resp_ready`` is low, and
+leaves before them unless it is a read-clear that waits for records of its
+bank. Two sent in one beat to two idle banks, with no earlier response
+waiting, reach it in the same cycle and leave in slot order, unless one of
+them is a read-clear that waits for records of its bank.
 
 Spill port
 ----------
@@ -212,8 +217,7 @@ earlier records of its bank have not been transferred, the later records of
 that bank wait in the block. They fill the bank's spill queue, the bank
 stops issuing updates and ``cmd_ready`` can fall, as when ``spill_ready`` is
 held low. Nothing is lost. While the read-clear waits for earlier records
-of its bank, the responses of every bank wait behind it, so that arrival
-order at the response unit still holds once it leaves.
+of its bank, the responses of other banks pass it (see Response port).
 
 The device must keep ``spill_ready`` independent of ``resp_valid``, and
 ``resp_ready`` independent of ``spill_valid``. The ordering then cannot
@@ -222,7 +226,8 @@ response.
 
 Latency. An update that wraps and a read-clear of the same counter, sent in
 one beat (update in slot 0) to an idle bank with no record or response waiting
-and with ``spill_ready`` and ``resp_ready`` high, leave as follows. The record
+at the acceptance edge and with ``spill_ready`` and ``resp_ready`` high, leave
+as follows. The record
 is transferred first and the read-clear's response two cycles after it. The
 response is transferred 10 cycles after the acceptance edge, with the
 record at 8, and never later than 12. The 10-cycle bound of an idle bank
@@ -359,8 +364,8 @@ Register reset, ``reg_rst_n``. The minimum length is 4 cycles of ``reg_clk``.
   register side had started is finished by the core side, and a new crossing
   starts only after the core side has answered the old one.
 - After ``reg_rst_n`` rises, the register logic leaves reset four to five
-  cycles later and takes the next request as section Register port
-  describes.
+  cycles later. No request is taken or acknowledged before then, and the
+  next one is taken as section Register port describes.
 
 Both resets together behave as each alone. The minimum core reset is longer
 than the snapshot crossing, so a snapshot that is being captured when the core

@@ -408,10 +408,9 @@ Where the rules are enforced
 
 - Rule A is enforced at the response queues. A read-clear's response waits
   at the head of its bank's queue until every earlier record of the bank has
-  been transferred. The OR of the eight ``response_hold`` bits masks
-  ``head_valid`` of every bank in ``stc_response``, so no response leaves
-  while a read-clear waits (see Order among banks). A plain read is never
-  held.
+  been transferred. ``response_hold[b]`` masks ``head_valid[b]`` in
+  ``stc_response``, and the responses of other banks pass the held
+  read-clear (see Order among banks). A plain read is never held.
 - Rule B is enforced at the spill queues. A record made after a read-clear
   of its bank that is still outstanding waits at the head of the bank's spill
   queue until that response has been transferred. ``record_hold[b]`` masks
@@ -447,9 +446,8 @@ register               flops      contents
                                   port, and the number of its records with
                                   ``ahead`` at 1 when the oldest read-clear is
                                   transferred
-``out_bank_q``         3          bank of the response in the output register,
-                                  from the one-hot ``resp_credit`` (high the cycle
-                                  after the pop)
+``out_read_clear[b]``  8          the response output register holds a read-clear
+                                  of bank b, loaded with the register
 =====================  =========  ==================================================
 
 The holds are combinational on these registers and on release 1.0 registers:
@@ -458,11 +456,15 @@ The holds are combinational on these registers and on release 1.0 registers:
   has ``ahead`` above 0 (``waiting`` of the head slot).
 - ``response_hold[b]`` is high while a read-clear is at the head of bank b's
   response queue (the queue's count is not zero, since an empty queue's head
-  slot still holds an old response) and ``earlier[b]`` is above 0, or while the response output
-  register holds a read-clear of any bank that has not been transferred. The
-  second term stands in for an earlier read-clear of the same bank, whose
-  bank is decoded from ``resp_credit`` too late for this path. It costs one
-  cycle between two read-clears that leave back to back.
+  slot still holds an old response) and ``earlier[b]`` is above 0.
+
+While the output register holds a read-clear of bank b and the next
+read-clear of the bank is at the head of its queue, ``stc_response`` stops
+every queue for that cycle. ``earlier[b]`` still counts for the read-clear
+in the output register and is reloaded for the next one on the edge that
+transfers it. Stopping every queue keeps the next read-clear's place among
+the banks, and it costs one cycle between two read-clears of one bank that
+leave back to back.
 
 ``earlier`` keeps the hold off the hub FIFO. A first patch scanned the FIFO
 and the spill queue for records of the bank on every cycle, and its routed
@@ -525,22 +527,40 @@ Order among banks
 ~~~~~~~~~~~~~~~~~
 
 The response unit picks the oldest waiting head by its arrival count, which
-is compared modulo 64 and is only valid while the waiting responses lie
-within 32 counts of each other. A held read-clear keeps the count it was
-stamped with. If responses of other banks could pass it, it would fall more
-than 32 counts behind while ``spill_ready`` is low, and three waiting heads
-could then form a cycle with no oldest one. The fallback finds no earliest
-head either, ``select`` is empty while ``head_valid`` is not, and the output
-register loads a response of zeros without popping a queue.
+is compared modulo 128 and is only valid while the waiting heads lie within
+64 counts of each other. A read-clear held for records takes no part in the
+select, and the responses of other banks pass it. With the count it was
+stamped with, it would fall more than 64 counts behind while
+``spill_ready`` is low, and three waiting heads could then form a cycle with
+no oldest one. The fallback would find no earliest head either, and the
+output register would load a response of zeros without popping a queue.
 
-A read-clear that must wait therefore stops every response queue, not only
-its own: ``head_valid`` of every bank is gated with the OR of the eight
-holds. No response leaves while it waits, the waiting responses stay within
-the bound of release 1.0 (at most 32, as with ``resp_ready`` low), and
-arrival order at the response unit holds when it leaves. The cost is that
-reads of other banks wait as well, for as long as the read-clear waits for
-records of its bank. Holding only the read-clear's own queue was the first
-patch, and the hazard was found by reading it before any run.
+The held bank's responses therefore take a fresh count. While
+``response_hold[b]`` is high, ``fresh[b]`` takes the count given to the
+responses that arrive on that edge, and ``covered[b]`` the number of
+responses in the bank's queue after it. Once the hold ends, the first
+``covered[b]`` responses of the queue use ``fresh[b]`` in the compare
+instead of their stored count, and ``covered[b]`` falls by one at each pop.
+The read-clear and the responses behind it thus count as arriving on the
+edge that ends the wait, together with the responses that arrive on that
+edge. When a hold ends after an edge on which no response arrived, the
+count steps once more, so that later responses do not tie with the
+released ones.
+
+The counts of the waiting heads then lie within 40 of each other. A valid
+head is passed only by older ones, so between two valid heads lie at most
+31 arrival edges of younger waiting responses and one extra step for each
+bank whose read-clear was released, eight at most. The 6-bit count of
+release 1.1 held 32 and is not enough, so the count has seven bits.
+
+============================  =====  ===========================================
+register                      flops  contents
+============================  =====  ===========================================
+``fresh[b]``                  8 x 7  count of the last edge of the bank's hold
+``covered[b]``                8 x 3  responses of the bank that take ``fresh[b]``
+``held[b]``, ``arrived``      9      hold and arrival of the last edge, for the
+                                     extra step
+============================  =====  ===========================================
 
 Cost
 ~~~~
@@ -1100,3 +1120,90 @@ per rail and setup. If three different, well-founded attempts miss a goal,
 its best figure goes into the pending list under the goal's key with what
 limits it, and the release goes on.
 
+
+Release 2.2: per-bank read-clear hold
+-------------------------------------
+
+Release 1.1 made a read-clear that waits for records of its bank stop every
+response queue, and held a read-clear while the output register held a
+read-clear of any bank. Both broke the interface's latency promises. A read
+into an idle bank waited for another bank's records, for as long as
+``spill_ready`` stayed low, and update and read-clear pairs sent to several
+banks back to back came back two cycles apart each, up to 20 cycles after
+acceptance against a bound of 12. The register port also acknowledged a
+request while its logic was still in reset. Release 2.2 mends the three
+causes in the RTL and builds the block again with the settings of release
+2.1.
+
+RTL changes
+~~~~~~~~~~~
+
+- ``stc_response`` gates each head with its own bank's hold and gives the
+  responses of a held bank a fresh arrival count (see Order among banks).
+  The arrival count has 7 bits.
+- ``stc_response`` keeps ``out_read_clear``, the bank of a read-clear in the
+  output register, loaded with the register. ``stc_rc_order`` takes the
+  transfer of a bank's read-clear from it, in place of the bank decoded
+  from ``resp_credit``, and its hold counts records only. The response unit
+  stops every queue for the one cycle in which a read-clear waits behind one
+  of its own bank in the output register, as described under the holds.
+- ``stc_regs`` takes a request only when its logic is out of reset. The
+  port register ``reg_ack`` leaves reset one edge before that logic, and a
+  take on that edge was acknowledged and then taken again. The port
+  registers of the core load only from queues and counts that the logic
+  reset holds empty, so they need no change.
+
+The change is a new build and not an ECO on the 2.1 database. It touches
+the oldest-first select, whose logic spreads over the hub, and adds about
+700 cells and 130 flops there. The 2.1 flow rebuilds its own DEF byte for
+byte, so a full run costs about 20 minutes and keeps every check of 2.1.
+The scripts of the release 1.1 and 1.2 ECOs stay in the tree for their own
+releases.
+
+Build and goals
+~~~~~~~~~~~~~~~
+
+``make holds`` builds release 2.2 in build/holds from the release 1.1
+sources with eco/rtl_2_2.patch, eco/tb_2_2.patch and eco/murphi_2_2.patch,
+with the settings of release 2.1 (flow/chains_settings.mk). Two settings
+are the 2.2 build's own:
+
+- ``SCAN_CROSSINGS`` 16, 21, 19, 26, 45, 23, 23 and 25, the crossings of
+  the first 2.2 stitch. The 180 clock gates are those of 2.1, but the new
+  cells change the placement and with it the runs of each chain.
+- ``VIEW_CHECK_ARCS = 2``. In the first build the measurement of
+  ``spill_ready``'s setup followed the data slew up to 1.22 ps apart from
+  the model writer's tables, with and without the output-to-output arcs
+  alike, so the views stage adds the arcs' change to the written tables
+  instead of replacing them (design review, finding 51).
+
+The sign-off configuration ``marimba_stc_holds`` keeps the goals of release
+2.1 (``cell_area_um2`` at most 6,050, ``hold_slack_ns`` at least 0.008,
+``logic_power_mw`` at most 11.44, ``ir_drop_pct`` at most 2.0) and freezes
+the ports, pins, pin order and outline against the final 2.1 DEF. The
+project's size check keeps 36,000 cells and 2,500 hold delay cells.
+
+Cost
+~~~~
+
+The first 2.2 build (runs/, release 2.2 builds) against the rebuild of
+release 2.1 on the same machine:
+
+===========================  ===========  ===========
+item                         release 2.1  release 2.2
+===========================  ===========  ===========
+synthesized cells            27,026       27,723
+flops                        8,650        8,777
+placed cells                 34,150       34,443
+hold delay cells             1,030        1,046
+logic power, TT              11.201 mW    11.635 mW
+===========================  ===========  ===========
+
+Of the 0.43 mW, the new registers of the response unit draw 0.14 mW, the
+clock tree, built again on the new placement, 0.19 mW more with 61 fewer
+buffers, and the combinational cells 0.09 mW more. The logic power goal of
+release 2.1 is therefore missed, and it stands in the pending list with
+that figure. The registers that load once in many cycles and carry no gate
+(the error log's event words, ``fresh``, the armed and sweep words of the
+banks) draw about 0.4 mW together and are where it can be won back; no
+build has tried it yet.
