@@ -294,7 +294,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      end
  
      prev_reg_ack = reg_ack;
-@@ -2861,7 +2907,351 @@
+@@ -2861,7 +2907,445 @@
      join
    endtask
  
@@ -452,6 +452,98 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +          $sformatf("a read after a held read-clear ran in %0d rounds, expected %0d", rounds, BANKS * (BANKS - 1)));
 +    $display("ORDER read past a held read-clear: %0d rounds over every pair of banks and gaps 1 to 3, %0d passed it, latency (cycles:count):%s",
 +             rounds, passed, latency_counts(counts));
++  endtask
++
++  // A read-clear is held for a record at the stopped spill port, alone or with one or
++  // two reads of its bank behind it, and released. Then an idle read waits at the
++  // response port while a later read of the released bank arrives, and must leave
++  // first. A read into a third bank in the same beat fills the output register, so
++  // that the two reads meet in the queues.
++  task automatic test_read_after_release();
++    localparam int ROUNDS = 12;
++    localparam int STALL = 20;
++    int wraps [ROUNDS];
++    int pumped [$];
++    int rounds = 0;
++    int passed = 0;
++    start_up();
++    for (int round = 0; round < ROUNDS; round++) begin
++      wraps[round] = fresh_index(round % BANKS);
++      pumped.push_back(wraps[round]);
++    end
++    pump_to_wrap(pumped);
++    drain("counters for a read after a released read-clear");
++
++    for (int round = 0; round < ROUNDS; round++) begin
++      int held = round % BANKS;
++      int early = (held + 1 + 2 * (round / 3 % 3)) % BANKS;
++      int filler = (early + 1) % BANKS;
++      int queued = 1 + round % 3;
++      int gap = 1 + (round + round / 3) % 3;
++      bit clear = round % 2 == 1;
++      bit ready;
++      bit meet;
++      int waited = 0;
++      int early_serial;
++      int late_serial;
++      longint accepted;
++
++      // Read-clear held for the record, then released and transferred
++      hold_record(wraps[round], ready);
++      if (queued == 1)
++        push(rdc(fresh_index(held)), nop());
++      else
++        push(rdc(fresh_index(held)), rd(fresh_index(held)));
++      if (queued == 3)
++        push(rd(fresh_index(held)), nop());
++      wait_sent();
++      wait_edges(STALL);
++      check(model.responses[held].size() == queued && model.spills[held].size() == 1,
++            $sformatf("bank %0d: the read-clear did not wait for the record of its bank", held));
++      spill_ready_percent = 100;
++      while (model.responses[held].size() != 0 && waited < 100) begin
++        @(posedge clk);
++        waited++;
++      end
++      wait_edges(range(1, 4));
++
++      // Idle read held at the port, later read of the released bank
++      accepted = beats_accepted;
++      push(rd(fresh_index(filler)), rd(fresh_index(early)));
++      push_gap(gap - 1);
++      push(clear ? rdc(fresh_index(held)) : rd(fresh_index(held)), nop());
++      wait (beats_accepted > accepted);
++      resp_ready_percent = 0;
++      early_serial = last_beat_serial + 1;
++      wait_sent();
++      late_serial = last_beat_serial;
++      wait_edges(12);
++      meet = resp_valid === 1'b1 && model.outstanding_responses() == 3 &&
++             model.responses[early].size() == 1 && model.responses[early][0].idle_read &&
++             model.responses[held].size() == 1;
++      check(meet, $sformatf("bank %0d: the idle read and the later read of bank %0d did not both wait behind the port",
++                            early, held));
++      resp_ready_percent = 100;
++      drain("read after a released read-clear");
++
++      // Transfer order of the two reads
++      if (latency_of.exists(early_serial) && latency_of.exists(late_serial)) begin
++        bit first = latency_of[early_serial] < latency_of[late_serial] + gap;
++        check(first, $sformatf("bank %0d: a %s sent %0d edges after a read into idle bank %0d left before it, after the release of a read-clear of bank %0d held for a record, queue depth %0d",
++                               held, kind_of(clear), gap, early, held, queued));
++        if (first)
++          passed++;
++      end else begin
++        check(1'b0, $sformatf("bank %0d: the read into idle bank %0d or the later %s of bank %0d was not transferred",
++                              held, early, kind_of(clear), held));
++      end
++      if (ready && meet)
++        rounds++;
++    end
++    check(rounds == ROUNDS,
++          $sformatf("a read after a released read-clear ran in %0d rounds, expected %0d", rounds, ROUNDS));
++    $display("ORDER read after a released read-clear: %0d rounds with 1 to 3 responses queued, idle read first in %0d",
++             rounds, passed);
 +  endtask
 +
 +  // An update that wraps and a read-clear of the same counter in one beat, to each of
@@ -635,8 +727,10 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    case (name)
 +      "reg_reset_ack": test_reg_reset_ack();
 +      "held_clears": begin
++        edge_limit = edge_count + 150000;
 +        test_held_clear_beat();
 +        test_held_clear_read();
++        test_read_after_release();
 +        test_wrap_clear_banks();
 +      end
 +      default: check(1'b0, {"unknown follow-on test ", name});
@@ -646,7 +740,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
    task automatic finish_run();
      string line = "";
      for (int l = 0; l < 64; l++)
-@@ -2891,6 +3281,8 @@
+@@ -2891,6 +3375,8 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -655,7 +749,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2985,9 +3377,11 @@
+@@ -2985,9 +3471,11 @@
      window_ready_low = 0;
      window_dry = 0;
      last_beat_serial = 0;
@@ -667,7 +761,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
      reg_rst_rise_time = -1000.0;
      reg_checks_on = 1'b0;
      reg_flushed = 1'b0;
-@@ -3007,6 +3401,8 @@
+@@ -3007,6 +3495,8 @@
      case (test_name)
        "spill_stall": edge_limit = 230000;
        "read_meet": edge_limit = 200000;
@@ -676,17 +770,17 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        "both_resets": edge_limit = 250000;
        default: edge_limit = 120000;
      endcase
-@@ -3022,7 +3418,8 @@
+@@ -3022,7 +3512,8 @@
      $display("RUN test %s seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, period_ns, reg_period_ns);
      case (test_name)
        "workload", "hazards", "spill_stall", "backpressure", "read_meet", "sparse", "sweep_regs",
 -      "parity", "core_reset", "reg_reset", "both_resets", "random", "clear_order": begin
 +      "parity", "core_reset", "reg_reset", "both_resets", "random", "clear_order",
-+      "held_clear_beat", "held_clear_read", "wrap_clear_banks", "reg_reset_ack": begin
++      "held_clear_beat", "held_clear_read", "read_after_release", "wrap_clear_banks", "reg_reset_ack": begin
          #(0.01);
          -> test_begin;
        end
-@@ -3038,6 +3435,7 @@
+@@ -3038,6 +3529,7 @@
      @(test_begin);
      if (test_name == "workload") begin
        test_workload();
@@ -694,7 +788,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3046,6 +3444,7 @@
+@@ -3046,6 +3538,7 @@
      @(test_begin);
      if (test_name == "hazards") begin
        test_hazards();
@@ -702,7 +796,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3054,6 +3453,7 @@
+@@ -3054,6 +3547,7 @@
      @(test_begin);
      if (test_name == "spill_stall") begin
        test_spill_stall();
@@ -710,7 +804,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3062,6 +3462,7 @@
+@@ -3062,6 +3556,7 @@
      @(test_begin);
      if (test_name == "backpressure") begin
        test_backpressure();
@@ -718,7 +812,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3070,6 +3471,7 @@
+@@ -3070,6 +3565,7 @@
      @(test_begin);
      if (test_name == "read_meet") begin
        test_read_meet();
@@ -726,7 +820,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3078,6 +3480,7 @@
+@@ -3078,6 +3574,7 @@
      @(test_begin);
      if (test_name == "sparse") begin
        test_sparse();
@@ -734,7 +828,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3086,6 +3489,7 @@
+@@ -3086,6 +3583,7 @@
      @(test_begin);
      if (test_name == "sweep_regs") begin
        test_sweep_regs();
@@ -742,7 +836,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3094,6 +3498,7 @@
+@@ -3094,6 +3592,7 @@
      @(test_begin);
      if (test_name == "parity") begin
        test_parity();
@@ -750,7 +844,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3102,6 +3507,7 @@
+@@ -3102,6 +3601,7 @@
      @(test_begin);
      if (test_name == "core_reset") begin
        test_core_reset();
@@ -758,7 +852,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3110,6 +3516,7 @@
+@@ -3110,6 +3610,7 @@
      @(test_begin);
      if (test_name == "reg_reset") begin
        test_reg_reset();
@@ -766,7 +860,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3118,6 +3525,7 @@
+@@ -3118,6 +3619,7 @@
      @(test_begin);
      if (test_name == "both_resets") begin
        test_both_resets();
@@ -774,7 +868,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3126,6 +3534,7 @@
+@@ -3126,6 +3628,7 @@
      @(test_begin);
      if (test_name == "random") begin
        test_random();
@@ -782,7 +876,7 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
        finish_run();
      end
    end
-@@ -3136,6 +3545,43 @@
+@@ -3136,6 +3639,52 @@
      if (test_name == "clear_order") begin
        start_up();
        test_clear_order();
@@ -804,6 +898,15 @@ diff -ruN a/tb/marimba_stc_tb.sv b/tb/marimba_stc_tb.sv
 +    @(test_begin);
 +    if (test_name == "held_clear_read") begin
 +      test_held_clear_read();
++      run_then();
++      finish_run();
++    end
++  end
++
++  initial begin
++    @(test_begin);
++    if (test_name == "read_after_release") begin
++      test_read_after_release();
 +      run_then();
 +      finish_run();
 +    end
