@@ -82,10 +82,11 @@ HOLDS_CASES      = test=held_clear_beat:seed=13 test=held_clear_read:seed=14 tes
                    test=reg_reset_ack:seed=16
 HOLDS_CASE_FAILS = not transferred within 8 cycles|expected at most 12|with the register logic still in reset
 
+holds-bench-release-2-1: BENCH_SOURCES = $(HOLDS_SRC)
 holds-bench-release-2-1: holds-sources
 	@rm -rf $(HOLDS_BENCH_DIR) && mkdir -p $(HOLDS_BENCH_DIR)
 	@echo "[holds] release 2.2 cases on the release 2.1 RTL"
-	$(call run_bench_expect_fail,$(HOLDS_BENCH_DIR),$(ECO_RTL_FILES),$(HOLDS_CASES),$(HOLDS_CASE_FAILS),$(HOLDS_SRC))
+	$(call run_bench_expect_fail,$(HOLDS_BENCH_DIR),$(ECO_RTL_FILES),$(HOLDS_CASES),$(HOLDS_CASE_FAILS))
 
 # PROJECT CHECKS OF THE RELEASE 2.2 DATABASE
 holds-checks: holds-sources

@@ -29,13 +29,15 @@ eco-sources: $(ECO_SOURCES)
 # BENCH ON A BROKEN RTL
 # The release 1.1 bench must fail on RTL that lacks the read-clear order or
 # breaks it. $(1) is the folder, $(2) the RTL files, $(3) the runs as
-# test=NAME:seed=N, $(4) a pattern that each run's log must hold, $(5) the
-# folder of the bench and model if not that of release 1.1.
+# test=NAME:seed=N, $(4) a pattern that each run's log must hold, written
+# with $(comma) for a comma. BENCH_SOURCES holds the bench and model.
+comma         := ,
+BENCH_SOURCES  = $(ECO_DIR)
 define run_bench_expect_fail
 	@timeout 900 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(1)/obj --cc --main --exe --build \
 	  -j $(THREADS) --prefix Vbench --top-module marimba_stc_tb -o bench --x-initial unique --x-assign unique \
-	  tests/cases/bench_cells.sv $(2) $(or $(5),$(ECO_DIR))/model/stc_model.sv $(or $(5),$(ECO_DIR))/tb/marimba_stc_tb.sv \
+	  tests/cases/bench_cells.sv $(2) $(BENCH_SOURCES)/model/stc_model.sv $(BENCH_SOURCES)/tb/marimba_stc_tb.sv \
 	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	@status=0; for run in $(3); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
@@ -61,7 +63,7 @@ ECO_STALE_DIR  = $(ECO_DIR)/bench_stale_head
 eco-bench-release-1-0: $(ECO_SOURCES)
 	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
 	@echo "[eco] release 1.1 bench on the release 1.0 RTL"
-	$(call run_bench_expect_fail,$(ECO_BENCH_DIR),$(RTL_FILES),$(ECO_BENCH_RUNS),ORDER [0-9]+ read-clears checked.*, [1-9][0-9]* out of order)
+	$(call run_bench_expect_fail,$(ECO_BENCH_DIR),$(RTL_FILES),$(ECO_BENCH_RUNS),ORDER [0-9]+ read-clears checked.*$(comma) [1-9][0-9]* out of order)
 
 eco-bench-stale-head: $(ECO_SOURCES)
 	@rm -rf $(ECO_STALE_DIR) && mkdir -p $(ECO_STALE_DIR)
