@@ -729,6 +729,19 @@ These cases were worked through the release 2.1 RTL and failed. Release
        that the measurement with them gives there, and stops on any other.
      - The views read-back on the 2.2 database; ``make model-checks-fails``
        shows the mode stop on a case 1 ps off at zero slew.
+   * - 52
+     - The release 1.1 bench on the release 1.0 RTL (``make
+       eco-bench-release-1-0``) was to match "ORDER N read-clears checked,
+       ... M out of order" with M at least 1 in each run's log, but make
+       split the pattern at its comma, so the check matched only "ORDER N
+       read-clears checked", which every run prints, beside BENCH FAIL. It
+       came to light when a fifth argument of the macro took the rest of
+       the pattern and the first release 2.2 run stopped there.
+     - moderate
+     - The pattern writes the comma as ``$(comma)``, and the bench folder
+       is a variable (``BENCH_SOURCES``), not an argument.
+     - ``make signoff``: the three runs on the release 1.0 RTL show 103,
+       175 and 4 responses out of order.
 
 Known gaps of the bench
 -----------------------

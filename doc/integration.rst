@@ -85,8 +85,14 @@ read-clear hold), and builds the block again with the settings of release
   check compares the 2.2 layout with the final 2.1 DEF.
 - Cells, places, the clock tree, the wires and the scan chains are new, so
   the timing views, the SPEF and the test patterns must be taken again.
-  The eight ``clk`` chains cross between gates 16, 21, 19, 26, 45, 23, 23
-  and 25 times.
+  Each of the eight ``clk`` chains has 1,087 flops (release 2.1: 1,071 or
+  1,072) and an inverted output, and they cross between gates 16, 21, 19,
+  26, 45, 23, 23 and 25 times. Chain 8 (``reg_clk``, 73 flops, inverted) is
+  that of release 2.1. The figures are from the chain description of the
+  2.2 build (build/holds/scan_chains.json).
+- The views' input checks of ``spill_ready`` and ``resp_ready`` are the
+  model writer's tables with the change that a full adder's carry-to-sum
+  arc makes added at each point, measured by the views stage.
 
 Changes in release 2.1
 ----------------------
@@ -645,6 +651,16 @@ Not checked
 
 Open sign-off item
 ------------------
+
+Release 2.2 is not signed off. Beside the DRC item below, which it keeps
+with the SRAM places and pins of release 2.1, its sign-off misses two goals
+of release 2.1: logic power (11.64 mW against 11.44) and the drop on VSS
+(2.28% against 2.0%, within the 2.5% limit; the chip's share of the drop
+budget shrinks by that much). Both stand in signoff/pending with their
+causes, and runs/release_2_2.rst gives the figures. The project's proof of
+the final netlist by the equivalence step ended undecided, because three
+SRAMs are clocked through copies of their bank's clock gate; sign-off's own
+equivalence checks passed.
 
 The block is not signed off. Sign-off of ``marimba_stc_eco2`` ends open on
 the DRC item ``rule/M4.S.2``, as releases 1.0 and 1.1 did, and

@@ -1189,15 +1189,16 @@ Cost
 The first 2.2 build (runs/, release 2.2 builds) against the rebuild of
 release 2.1 on the same machine:
 
-===========================  ===========  ===========
-item                         release 2.1  release 2.2
-===========================  ===========  ===========
-synthesized cells            27,026       27,723
-flops                        8,650        8,777
-placed cells                 34,150       34,443
-hold delay cells             1,030        1,046
-logic power, TT              11.201 mW    11.635 mW
-===========================  ===========  ===========
+===========================  =============  =============
+item                         release 2.1    release 2.2
+===========================  =============  =============
+synthesized cells            27,026         27,723
+flops                        8,650          8,777
+placed cells                 34,150         34,443
+hold delay cells             1,030          1,046
+logic power, TT              11.201 mW      11.635 mW
+drop, VDD and VSS            1.92%, 1.76%   1.71%, 2.28%
+===========================  =============  =============
 
 Of the 0.43 mW, the new registers of the response unit draw 0.14 mW, the
 clock tree, built again on the new placement, 0.19 mW more with 61 fewer
@@ -1207,3 +1208,9 @@ that figure. The registers that load once in many cycles and carry no gate
 (the error log's event words, ``fresh``, the armed and sweep words of the
 banks) draw about 0.4 mW together and are where it can be won back; no
 build has tried it yet.
+
+The drop on VSS misses its goal too, 15.9 mV (2.28%) against 14.0 mV. The
+new tree put a level-0 clock buffer, bank 6's clock gate and its SRAM's
+clock buffer side by side on one VSS rail in the channel of banks 6 and 7,
+and 6.5 mV of the drop lies in that rail. The release 2.2 run's figures are
+in runs/release_2_2.rst, and both goals stand in the pending list.

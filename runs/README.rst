@@ -395,3 +395,21 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - not run
      - not run
      - hold delay cells 0.087 mW (2.0: 0.120 mW)
+   * - holds_2_2_trial1 (record: holds_2_2)
+     - RTL of 08db4a1, settings of 7b50525 and 6e675aa, ``make holds``, then ``signoff run`` with 16 bench runs
+     - final, views after the table check's mode 2, own checks, sign-off to mutants
+     - +61.7 (sign-off, func SS)
+     - 0
+     - +12.8 (sign-off, FF)
+     - 0 router markers
+     - design FAIL (16 bench runs, at most 12); views table check stopped at SS before mode 2; logic power 11.635 mW over the 11.44 goal
+     - 34,443 cells, 1,046 hold delay cells; final DEF 12f0846b, equal to the release run's
+   * - power_2_1_rebuild (record: holds_2_2)
+     - release 2.1 rebuilt from d294ffe on this machine (final DEF be248a97, as released), ``signoff run signoff/marimba_stc_chains.toml --only power``
+     - power only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 52.575 mW, logic 11.201 mW, the release 2.1 figures
