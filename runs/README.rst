@@ -413,3 +413,21 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - not run
      - not run
      - 52.575 mW, logic 11.201 mW, the release 2.1 figures
+   * - release_2_2_first (record: release_2_2)
+     - a7d33e2, clean checkout, ``make signoff``
+     - releases 2.1 and 2.2 to views, 2.1 DEF OK; stopped in the release 1.1 bench on the release 1.0 RTL (bench folder taken from a split pattern)
+     - not run
+     - not run
+     - not run
+     - 0 router markers
+     - not run
+     - final DEF 12f0846b, as trial 1
+   * - release_2_2 (record: release_2_2)
+     - c148b7d, clean checkout beside the locked limits, ``make signoff``
+     - releases 2.1 and 2.2 to GDS and views, 2.1 DEF, own checks, benches on broken RTL, final netlist proof (undecided), full sign-off
+     - +61.7 (sign-off, func SS)
+     - 0
+     - +12.75 (sign-off, FF)
+     - 0 router markers
+     - SIGNOFF FAIL, goals (VSS drop 2.28% not yet listed; logic power 11.635 mW open), 212 M4.S.2 between SRAM pins; exit 1
+     - 34,443 cells, 1,046 hold delay cells, 5,893.5 um2; 53.05 mW; final DEF 12f0846b
