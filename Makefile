@@ -71,7 +71,7 @@ PNR_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 3_1_pdn 3_2_tracks 4_sca
 3_1_pdn_script       = flow/pdn.tcl
 3_1_pdn_inputs       = $(BUILD_DIR)/2_4_taps.odb
 3_1_pdn_vars         = PDN_M8_WIDTH PDN_M8_ROWS PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_FIRST PDN_PIN_LAYER \
-                       RESERVED_LAYERS RESERVED_EVERY RESERVED_FIRST PDN_VDD_SECOND_STRAPS PDN_SECOND_OFFSET \
+                       RESERVED_LAYERS RESERVED_EVERY RESERVED_FIRST PDN_VDD_SECOND_STRAPS PDN_VSS_SECOND_STRAPS PDN_SECOND_OFFSET \
                        PDN_SECOND_WIDTH PDN_SECOND_END PDN_SECOND_BRIDGE PDN_SECOND_SPACING
 
 3_2_tracks_script    = flow/tracks.tcl

@@ -347,20 +347,30 @@ foreach net_name {VDD VSS} {
 }
 puts "Slid $slid via stacks along their pins and jogged $jogged off the reserved M6 tracks"
 
-# SECOND VDD STRAPS
-# A second VDD strap beside each VDD M9 strap over the core, PDN_SECOND_OFFSET
-# from its centre, joined to it by an M9 bridge at each end and to every VDD
-# M8 strap that it crosses by a via with the cuts of the M8 to M9 connect. The
+# SECOND STRAPS
+# A second strap beside each M9 strap of VDD (PDN_VDD_SECOND_STRAPS) and of
+# VSS (PDN_VSS_SECOND_STRAPS) over the core, PDN_SECOND_OFFSET from its
+# centre, joined to it by an M9 bridge at each end and to every M8 strap of
+# its net that it crosses by a via with the cuts of the M8 to M9 connect. The
 # new metal ends PDN_SECOND_END short of the die edges and is fed only through
-# the full straps. It is drawn after the stacks have moved, which do not see it.
-if {$::env(PDN_VDD_SECOND_STRAPS)} {
+# the full straps. It is drawn after the stacks have moved, which do not see
+# it. VDD's are drawn first, and VSS's keep their spacing to them.
+proc overlaps {a b gap} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $gap && $ax1 > $bx0 - $gap && $ay0 < $by1 + $gap && $ay1 > $by0 - $gap}]
+}
+
+foreach {strap_net other_net enabled} [list VDD VSS $::env(PDN_VDD_SECOND_STRAPS) VSS VDD $::env(PDN_VSS_SECOND_STRAPS)] {
+  if {!$enabled} {
+    continue
+  }
   set die [$block getDieArea]
   set m9 [$tech findLayer M9]
-  set vdd [$block findNet VDD]
   set straps {}
   set others {}
-  set vdd_m8_straps {}
-  foreach net_name {VDD VSS} {
+  set net_m8_straps {}
+  foreach net_name [list $strap_net $other_net] {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
@@ -368,14 +378,14 @@ if {$::env(PDN_VDD_SECOND_STRAPS)} {
         }
         set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         if {[$sbox getTechLayer] eq $m9} {
-          if {$net_name eq "VSS"} {
+          if {$net_name eq $other_net} {
             lappend others $box
           } elseif {[$sbox getWireShapeType] eq "STRIPE" && [$sbox yMin] == [$die yMin] && [$sbox yMax] == [$die yMax]} {
             lappend straps $box
           }
-        } elseif {$net_name eq "VDD" && [$sbox getTechLayer] eq $m8 && [$sbox getWireShapeType] eq "STRIPE"
+        } elseif {$net_name eq $strap_net && [$sbox getTechLayer] eq $m8 && [$sbox getWireShapeType] eq "STRIPE"
                   && [$sbox xMax] - [$sbox xMin] > [$die dx] / 2} {
-          lappend vdd_m8_straps $box
+          lappend net_m8_straps $box
         }
       }
     }
@@ -413,17 +423,14 @@ if {$::env(PDN_VDD_SECOND_STRAPS)} {
   $params setXTopEnclosure [expr {($width - $span) / 2}]
   set via_name [format "via8_9_%d_%d_1_%d_%d_%d" $width [expr {[$params getYCutSize] + 2 * [$params getYBottomEnclosure]}] \
     $cut_columns $pitch $pitch]
-  set via [odb::dbVia_create $block $via_name]
-  $via setViaGenerateRule [$model getViaGenerateRule]
-  $via setViaParams $params
-
-  proc overlaps {a b gap} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    return [expr {$ax0 < $bx1 + $gap && $ax1 > $bx0 - $gap && $ay0 < $by1 + $gap && $ay1 > $by0 - $gap}]
+  set via [$block findVia $via_name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $via_name]
+    $via setViaGenerateRule [$model getViaGenerateRule]
+    $via setViaParams $params
   }
 
-  set swire [odb::dbSWire_create $vdd ROUTED]
+  set swire [odb::dbSWire_create [$block findNet $strap_net] ROUTED]
   set added_straps 0
   set added_vias 0
   foreach strap $straps {
@@ -445,13 +452,13 @@ if {$::env(PDN_VDD_SECOND_STRAPS)} {
     foreach piece $pieces {
       foreach other $others {
         if {[overlaps $piece $other $spacing]} {
-          error "second VDD strap metal at [lmap v $piece {microns $v}] comes within $::env(PDN_SECOND_SPACING) um of VSS"
+          error "second $strap_net strap metal at [lmap v $piece {microns $v}] comes within $::env(PDN_SECOND_SPACING) um of $other_net"
         }
       }
       odb::dbSBox_create $swire $m9 {*}$piece STRIPE
     }
     incr added_straps
-    foreach m8_strap $vdd_m8_straps {
+    foreach m8_strap $net_m8_straps {
       lassign $m8_strap mx0 my0 mx1 my1
       if {$my0 < $y_low || $my1 > $y_high} {
         continue
@@ -460,12 +467,12 @@ if {$::env(PDN_VDD_SECOND_STRAPS)} {
       incr added_vias
     }
   }
-  puts "Second VDD straps: $added_straps with their bridges, $added_vias vias $via_name"
+  puts "Second $strap_net straps: $added_straps with their bridges, $added_vias vias $via_name"
 }
 
 # SUPPLY PINS
 # Every M9 strap that runs the whole die height is a pin of its net over its
-# length. The second VDD straps and their bridges end short of the die edges
+# length. The second straps and their bridges end short of the die edges
 # and are no pins. pdngen would also make pins of the M8 strap ends at the
 # die edge.
 foreach net_name {VDD VSS} {

@@ -91,9 +91,10 @@ export PDN_M9_FIRST    = 2.56
 export PDN_PIN_LAYER   = M9
 # With PDN_VDD_SECOND_STRAPS set, every VDD M9 strap over the core gets a
 # second strap beside it, joined at both ends by a bridge and to every VDD M8
-# strap that it crosses by a via. This metal ends short of the die edges, so
-# it is no supply pin.
+# strap that it crosses by a via; PDN_VSS_SECOND_STRAPS does the same for VSS.
+# This metal ends short of the die edges, so it is no supply pin.
 export PDN_VDD_SECOND_STRAPS = 0
+export PDN_VSS_SECOND_STRAPS = 0
 export PDN_SECOND_OFFSET     = 2.56
 export PDN_SECOND_WIDTH      = 1.44
 export PDN_SECOND_END        = 1.6
