@@ -34,6 +34,12 @@ export CTS_SRAM_BUFFER      = BUFx12_ASAP7_75t_L
 export CTS_SRAM_SPACINGS    = 40 60 80 110 150
 export CTS_SRAM_TOLERANCE   = 25
 export CTS_SRAM_FINALISTS   = 4
+# 1 lets an SRAM's branch start on the free-running tree and end on a copy of
+# its bank's clock gate; 0 keeps every SRAM behind its bank's own gate.
+export CTS_SRAM_GATE_COPIES = 1
+# Where the first buffer of an SRAM's branch stands, in steps of the branch's
+# spacing from its tap's driver: 0 beside the driver, 0.5 half a step on.
+export CTS_SRAM_FIRST_STEP  = 0
 export CTS_GATE_CLOCK_PIN   = CLK
 export CTS_GATE_OUTPUT_PIN  = GCLK
 export CTS_CLUSTER_SIZE     = 20
@@ -101,7 +107,7 @@ BACKEND_STAGES = 6_stitch 7_cts 8_route 9_eco 10_fill 10_final
 7_cts_script     = flow/cts.tcl
 7_cts_inputs     = $(BUILD_DIR)/6_stitch.odb $(FUNC_SDC) $(SHIFT_SDC)
 7_cts_vars       = MACRO_CLOCK_PIN CLOCK_RC_LAYER CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_SPACINGS \
-                   CTS_SRAM_TOLERANCE CTS_SRAM_FINALISTS CTS_GATE_CLOCK_PIN CTS_GATE_OUTPUT_PIN \
+                   CTS_SRAM_TOLERANCE CTS_SRAM_FINALISTS CTS_SRAM_GATE_COPIES CTS_SRAM_FIRST_STEP CTS_GATE_CLOCK_PIN CTS_GATE_OUTPUT_PIN \
                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_SKEW_LIMIT CTS_SAVE_BEFORE_REPAIR SETUP_SLACK_MARGIN \
                    HOLD_SLACK_MARGIN HOLD_CROSSING_MARGIN HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS FAST_LIB_FILES \
                    DONT_USE_CELLS PLACE_DONT_USE REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN

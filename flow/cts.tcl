@@ -157,7 +157,8 @@ proc taps_towards {root pin kinds} {
 }
 
 # A chain from the tap net to the pin, one buffer for each spacing (um) of
-# the way, ending on a copy of the gate where one is given. Its inner nets
+# the way, the first CTS_SRAM_FIRST_STEP of a step from the tap's driver,
+# ending on a copy of the gate where one is given. Its inner nets
 # are trunks, kept to the clock layers at once since that sets their
 # estimate. Returns the new cells.
 proc sram_branch {tap pin name spacing gate} {
@@ -171,7 +172,8 @@ proc sram_branch {tap pin name spacing gate} {
   set net $tap
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master ${name}_buffer_$i]
-    place_near $buffer [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]
+    set step [expr {$i + $::env(CTS_SRAM_FIRST_STEP)}]
+    place_near $buffer [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
     [$buffer findITerm A] connect $net
     if {$i > 0} {
       set_net_routing -layers $::env(CLOCK_LAYERS) [get_nets [$net getName]]
@@ -242,8 +244,10 @@ foreach entry $sram_nets {
   foreach tap [taps_towards $root $pin $kinds] {
     lappend options [list $tap ""]
   }
-  foreach tap [taps_towards $free_root $pin $kinds] {
-    lappend options [list $tap $gate]
+  if {$::env(CTS_SRAM_GATE_COPIES)} {
+    foreach tap [taps_towards $free_root $pin $kinds] {
+      lappend options [list $tap $gate]
+    }
   }
   set tried {}
   foreach option $options {
