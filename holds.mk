@@ -14,14 +14,32 @@ ifeq ($(abspath $(BUILD_DIR)),$(abspath $(HOLDS_DIR)))
 
 include flow/chains_settings.mk
 
-# Crossings of each clk chain from the first stitched build, as stated in
-# the plan.
-export SCAN_CROSSINGS = 16 21 19 26 45 23 23 25
+# Crossings of each clk chain from the first stitched build of these
+# settings, as stated in the plan.
+export SCAN_CROSSINGS = 21 20 20 28 25 49 29 34
 
 # The measurement of spill_ready's setup follows the data slew up to 1.2 ps
 # apart from the model writer's tables, with and without the arcs alike, so
 # the views stage adds the arcs' change to the written tables.
 export VIEW_CHECK_ARCS = 2
+
+# Release 2.2's own settings; the plan, section Release 2.2: per-bank
+# read-clear hold, Layout, gives the reasons.
+# The error log's event words and first index, each bank's armed word and
+# the response unit's fresh counts load only on an error, an arm, or while a
+# read-clear is held, so they are gated too. A fresh count has 7 bits.
+export CLOCK_GATE_GROUPS   = *u_queue.storage* u_response.storage* u_spill.bank_storage* u_spill.hub_storage* \
+                             u_errlog.event_word* u_errlog.first_index* *u_pipe.armed_word* u_response.fresh*
+export CLOCK_GATE_MIN_BITS = 7
+# Every SRAM is clocked behind its bank's own gate, as in release 2.1, so
+# that the final netlist pairs with the RTL gate for gate.
+export CTS_SRAM_GATE_COPIES = 0
+# An SRAM's first branch buffer stands half a step from the bank gate,
+# apart from the gate and the first buffer of the gated tree.
+export CTS_SRAM_FIRST_STEP  = 0.5
+# A second VSS strap beside each VSS M9 strap, as VDD has had since release
+# 1.2.
+export PDN_VSS_SECOND_STRAPS = 1
 
 endif
 
