@@ -64,10 +64,13 @@ export HOLD_CROSSING_MARGIN    = 0
 export ECO_ROUNDS              = 3
 # 1 moves a trunk load whose pin the router reaches below the clock layers
 # beyond ECO_TRUNK_PIN_ACCESS (um, inside the rule report's 0.3 um), and
-# routes its nets again, up to ECO_TRUNK_ROUNDS rounds (flow/eco.tcl).
+# routes its nets again, up to ECO_TRUNK_ROUNDS rounds (flow/eco.tcl). A
+# load that cannot move toward the piece, at the end of its row, moves
+# ECO_TRUNK_AWAY um the other way.
 export ECO_TRUNK_ACCESS        = 0
 export ECO_TRUNK_PIN_ACCESS    = 0.25
 export ECO_TRUNK_ROUNDS        = 2
+export ECO_TRUNK_AWAY          = 1.0
 export HOLD_MAX_BUFFER_PERCENT = 30
 export HOLD_DELAY_CELLS        = */HB*xp67_ASAP7_75t_L
 export REPAIR_SLEW_MARGIN      = 20
@@ -122,7 +125,7 @@ BACKEND_STAGES = 6_stitch 7_cts 8_route 9_eco 10_fill 10_final
 
 9_eco_script     = flow/eco.tcl
 9_eco_inputs     = $(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC)
-9_eco_vars       = ECO_HOLD_MARGIN ECO_HOLD_TRIGGER HOLD_CROSSING_MARGIN ECO_ROUNDS ECO_TRUNK_ACCESS ECO_TRUNK_PIN_ACCESS ECO_TRUNK_ROUNDS HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS DROUTE_END_ITER DROUTE_TIME_LIMIT \
+9_eco_vars       = ECO_HOLD_MARGIN ECO_HOLD_TRIGGER HOLD_CROSSING_MARGIN ECO_ROUNDS ECO_TRUNK_ACCESS ECO_TRUNK_PIN_ACCESS ECO_TRUNK_ROUNDS ECO_TRUNK_AWAY HOLD_MAX_BUFFER_PERCENT HOLD_DELAY_CELLS DROUTE_END_ITER DROUTE_TIME_LIMIT \
                    REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
 9_eco_timeout    = $(ECO_TIMEOUT)
 

@@ -112,7 +112,9 @@ if {$rounds == 0} {
 # ECO_TRUNK_ACCESS = 1, each such load is moved along its row toward the
 # piece, by the length outside ECO_TRUNK_PIN_ACCESS (um) and two sites more,
 # every other cell locked, and the nets of the moved cell are routed again,
-# up to ECO_TRUNK_ROUNDS rounds. What is left is reported here and judged by
+# up to ECO_TRUNK_ROUNDS rounds. A load that the legalizer cannot move toward
+# the piece, since its row ends there, moves ECO_TRUNK_AWAY um the other way
+# instead, off the obstruction. What is left is reported here and judged by
 # the rule report.
 proc wire_segments {net} {
   set segments {}
@@ -233,9 +235,11 @@ if {$::env(ECO_TRUNK_ACCESS)} {
       }
     }
     set touched [dict create]
+    set origins [dict create]
     dict for {name move} $moves {
       lassign $move inst sites direction
       lassign [$inst getLocation] x y
+      dict set origins $name [list $x $y]
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {$x + $direction * $sites * $site_width}] $y
       foreach iterm [$inst getITerms] {
@@ -246,13 +250,29 @@ if {$::env(ECO_TRUNK_ACCESS)} {
       }
     }
     detailed_placement
+    set turned 0
+    dict for {name move} $moves {
+      lassign $move inst sites direction
+      lassign [dict get $origins $name] x y
+      if {([lindex [$inst getLocation] 0] - $x) * $direction <= 0} {
+        set away [expr {int(ceil(double([dbu $::env(ECO_TRUNK_AWAY)]) / $site_width))}]
+        $inst setLocation [expr {$x - $direction * $away * $site_width}] $y
+        puts "ECO:   $name cannot move toward its piece; $::env(ECO_TRUNK_AWAY) um the other way"
+        incr turned
+      }
+    }
+    if {$turned > 0} {
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     dict for {name move} $moves {
       lassign $move inst sites direction
-      puts "ECO:   moved $name by [format %.3f [microns [expr {$direction * $sites * $site_width}]]] um, now at\
- [format "(%.3f %.3f)" {*}[lmap v [$inst getLocation] {microns $v}]]"
+      lassign [dict get $origins $name] x y
+      lassign [$inst getLocation] nx ny
+      puts "ECO:   moved $name by [format %.3f [microns [expr {$nx - $x}]]] um, now at\
+ [format "(%.3f %.3f)" [microns $nx] [microns $ny]]"
     }
     dict for {name net} $touched {
       set wire [$net getWire]
