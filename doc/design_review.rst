@@ -743,6 +743,61 @@ These cases were worked through the release 2.1 RTL and failed. Release
      - ``make signoff``: the three runs on the release 1.0 RTL show 103,
        175 and 4 responses out of order.
 
+Findings on the release 2.2 layout
+----------------------------------
+
+These came up on the first 2.2 build and its release run (runs/, release
+2.2 builds, trial 1, and the release 2.2 runs), and on the second build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The project's proof of the final netlist ended undecided twice,
+       after about 2,130 s each: the tree stage had clocked the SRAMs of
+       banks 2, 3 and 4 through copies of their bank's gate, and the proof
+       cannot pair a copy with the RTL gate.
+     - moderate
+     - ``CTS_SRAM_GATE_COPIES = 0``: every SRAM is clocked behind its
+       bank's own gate.
+     - ``make holds-final-equivalence`` on the second build: equivalent.
+   * - 54
+     - The drop on VSS reached 2.28% against the 2.0% goal: a level-0
+       buffer of bank 6's gated tree, bank 6's gate and the SRAM 6 branch's
+       first buffer abutted on one rail in the channel of banks 6 and 7,
+       6.37 mV of the 15.93 mV lay in the VSS straps and their feed, and a
+       lone level-2 buffer elsewhere reached 2.01%.
+     - moderate
+     - Second VSS straps (``PDN_VSS_SECOND_STRAPS``), and the SRAM
+       branch's first buffer half a step from the gate
+       (``CTS_SRAM_FIRST_STEP``).
+     - Sign-off's ``ir`` check and the drop goal.
+   * - 55
+     - Logic power rose from 11.20 to 11.64 mW, over the 11.44 mW goal: the
+       new response-unit registers draw 0.14 mW without a gate, and the
+       rebuilt tree 0.19 mW more.
+     - moderate
+     - Clock gates on the error log's event words and first index, the
+       banks' armed words and the fresh counts, which load seldom.
+     - Sign-off's ``power`` check and the logic power goal.
+   * - 56
+     - In the second build the ECO stage could not move the load of a
+       trunk piece below M5 toward the piece, because the load stood at the
+       west end of its row beside the edge tap; the legalizer put it in the
+       next row, the piece stayed (0.120 um of M4 on
+       ``clknet_leaf_1_clk``) and the rule report failed.
+     - minor
+     - A load that the legalizer cannot move toward its piece moves
+       ``ECO_TRUNK_AWAY`` (1.0 um) the other way; the router then reaches
+       its pin from M5.
+     - The rule report's trunk part on the 2.2 database.
+
 Known gaps of the bench
 -----------------------
 

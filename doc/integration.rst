@@ -86,10 +86,19 @@ read-clear hold), and builds the block again with the settings of release
 - Cells, places, the clock tree, the wires and the scan chains are new, so
   the timing views, the SPEF and the test patterns must be taken again.
   Each of the eight ``clk`` chains has 1,087 flops (release 2.1: 1,071 or
-  1,072) and an inverted output, and they cross between gates 16, 21, 19,
-  26, 45, 23, 23 and 25 times. Chain 8 (``reg_clk``, 73 flops, inverted) is
+  1,072) and an inverted output, and they cross between gates 21, 20, 20,
+  28, 25, 49, 29 and 34 times. Chain 8 (``reg_clk``, 73 flops, inverted) is
   that of release 2.1. The figures are from the chain description of the
   2.2 build (build/holds/scan_chains.json).
+- Four more groups of registers have clock gates, 25 gates more, 205 in
+  all: the error log's event words and first index, each bank's armed word
+  and the response unit's fresh counts. Each gate's test enable is on
+  ``scan_en``, as before.
+- Each VSS M9 strap over the core has a second strap beside it, as VDD
+  has had since release 1.2. This metal ends short of the die edges and is
+  no supply pin, so the chip's grid meets the block as before.
+- Every SRAM is clocked behind its bank's own gate; no SRAM is clocked
+  through a copy of a gate.
 - The views' input checks of ``spill_ready`` and ``resp_ready`` are the
   model writer's tables with the change that a full adder's carry-to-sum
   arc makes added at each point, measured by the views stage.
@@ -457,7 +466,8 @@ of its pipeline and SRAM. The gate is enabled while the bank has a queued,
 in-flight or sweep operation, and while it is in reset, and ``scan_en`` opens
 it for shift. The SRAMs of banks 3 and 4 are clocked through a copy of their
 bank's gate placed beside the SRAM clock pin, with the same enable, which
-makes ten gates in all. The bank queues, credits, spill queues, the response
+makes ten gates in all. In release 2.2 no SRAM is clocked through such a
+copy (Changes in release 2.2). The bank queues, credits, spill queues, the response
 handshakes and the read-clear accounting run on the free-running clock.
 
 Resets
@@ -652,15 +662,13 @@ Not checked
 Open sign-off item
 ------------------
 
-Release 2.2 is not signed off. Beside the DRC item below, which it keeps
-with the SRAM places and pins of release 2.1, its sign-off misses two goals
-of release 2.1: logic power (11.64 mW against 11.44) and the drop on VSS
-(2.28% against 2.0%, within the 2.5% limit; the chip's share of the drop
-budget shrinks by that much). Both stand in signoff/pending with their
-causes, and runs/release_2_2.rst gives the figures. The project's proof of
-the final netlist by the equivalence step ended undecided, because three
-SRAMs are clocked through copies of their bank's clock gate; sign-off's own
-equivalence checks passed.
+Release 2.2 is not signed off. Its sign-off ends open on the DRC item
+below alone, which it keeps with the SRAM places and pins of release 2.1
+(262 markers in the release 2.2 run's draw, all between SRAM pins). It
+meets the goals of release 2.1: logic power 11.17 mW (at most 11.44) and
+drop 1.72% on VDD and 1.32% on VSS (at most 2.0%), so the chip keeps at
+least 0.78 points of the 2.5% budget on VDD and 1.18 on VSS
+(runs/release_2_2.rst). The equivalence step proves the final netlist.
 
 The block is not signed off. Sign-off of ``marimba_stc_eco2`` ends open on
 the DRC item ``rule/M4.S.2``, as releases 1.0 and 1.1 did, and

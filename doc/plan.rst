@@ -1165,17 +1165,18 @@ Build and goals
 
 ``make holds`` builds release 2.2 in build/holds from the release 1.1
 sources with eco/rtl_2_2.patch, eco/tb_2_2.patch and eco/murphi_2_2.patch,
-with the settings of release 2.1 (flow/chains_settings.mk). Two settings
-are the 2.2 build's own:
+with the settings of release 2.1 (flow/chains_settings.mk) and those of
+its own that holds.mk sets:
 
-- ``SCAN_CROSSINGS`` 16, 21, 19, 26, 45, 23, 23 and 25, the crossings of
-  the first 2.2 stitch. The 180 clock gates are those of 2.1, but the new
-  cells change the placement and with it the runs of each chain.
+- ``SCAN_CROSSINGS`` 21, 20, 20, 28, 25, 49, 29 and 34, the crossings of
+  the first stitch of these settings. The new gates and cells change the
+  placement and with it the runs of each chain.
 - ``VIEW_CHECK_ARCS = 2``. In the first build the measurement of
   ``spill_ready``'s setup followed the data slew up to 1.22 ps apart from
   the model writer's tables, with and without the output-to-output arcs
   alike, so the views stage adds the arcs' change to the written tables
   instead of replacing them (design review, finding 51).
+- The four layout settings below.
 
 The sign-off configuration ``marimba_stc_holds`` keeps the goals of release
 2.1 (``cell_area_um2`` at most 6,050, ``hold_slack_ns`` at least 0.008,
@@ -1183,34 +1184,69 @@ The sign-off configuration ``marimba_stc_holds`` keeps the goals of release
 the ports, pins, pin order and outline against the final 2.1 DEF. The
 project's size check keeps 36,000 cells and 2,500 hold delay cells.
 
+Layout
+~~~~~~
+
+The first 2.2 build, with the settings of release 2.1 alone, missed two
+goals of release 2.1 and left the final netlist unproved (runs/, release
+2.2 builds, trial 1). Each setting below answers one of its causes:
+
+- Clock gates on four more register groups, ``u_errlog.event_word`` (8 of
+  11 bits), ``u_errlog.first_index`` (14 bits), each bank's
+  ``u_pipe.armed_word`` (11 bits) and ``u_response.fresh`` (8 of 7 bits),
+  with ``CLOCK_GATE_MIN_BITS`` at 7 so that the fresh counts qualify. They
+  load only on an error, an arm, or while a read-clear of their bank is
+  held, and their 246 flops' clock pins drew 0.31 mW of the first build's
+  11.64 mW. Synthesis then makes 205 gates for 6,406 bits, 25 gates more
+  than the first build. The registers loaded from the register clock's
+  side (the error log's command index and arm word, the snapshots) stay as
+  they are, and so do the banks' sweep addresses, which lie behind the
+  bank's own gate already.
+- ``CTS_SRAM_GATE_COPIES = 0``. The tree stage clocked the SRAMs of banks
+  2, 3 and 4 of the first build through copies of their bank's gate,
+  which the proof of the final netlist cannot pair with the RTL gate. It
+  now takes only taps behind the bank's own gate, as release 2.1 happened
+  to. The cost is an SRAM clock further from the flops' median arrival
+  where the bank's gated tree has no tap at the right delay: bank 4's SRAM
+  at 376.5 ps against a median of 350.9 ps at SS in the second build,
+  the other seven within 9 ps of it.
+- ``PDN_VSS_SECOND_STRAPS = 1``. Each VSS M9 strap over the core gets a
+  second strap 2.56 um east of it, 1.44 um wide, joined by a bridge at each
+  end and by vias to every VSS M8 strap, as VDD has had since release 1.2.
+  In the first build 6.37 mV of the 15.93 mV worst VSS drop lay in the
+  straps and their feed. The new metal ends 1.6 um short of the die edges,
+  so supply pins and feed points do not change.
+- ``CTS_SRAM_FIRST_STEP = 0.5``. An SRAM branch's first buffer stands half
+  a step from the tap's driver instead of beside it. At the first build's
+  worst VSS node the bank gate, the first buffer of its gated tree and the
+  SRAM branch's first buffer stood side by side on one rail.
+
+The ECO stage's trunk repair also changed (finding 56 of the design
+review): a trunk load that cannot move toward the wire below M5, since its
+row ends there, moves 1.0 um the other way (``ECO_TRUNK_AWAY``).
+
 Cost
 ~~~~
 
-The first 2.2 build (runs/, release 2.2 builds) against the rebuild of
-release 2.1 on the same machine:
+The release 2.2 run (runs/, release 2.2 runs, at f27d43f) against the
+first 2.2 build and the rebuild of release 2.1 on the same machine:
 
-===========================  =============  =============
-item                         release 2.1    release 2.2
-===========================  =============  =============
-synthesized cells            27,026         27,723
-flops                        8,650          8,777
-placed cells                 34,150         34,443
-hold delay cells             1,030          1,046
-logic power, TT              11.201 mW      11.635 mW
-drop, VDD and VSS            1.92%, 1.76%   1.71%, 2.28%
-===========================  =============  =============
+===========================  =============  =============  =============
+item                         release 2.1    first 2.2      release 2.2
+===========================  =============  =============  =============
+synthesized cells            27,026         27,723         27,326
+flops                        8,650          8,777          8,777
+clock gates                  180            180            205
+placed cells                 34,150         34,443         33,887
+hold delay cells             1,030          1,046          943
+logic power, TT              11.201 mW      11.635 mW      11.169 mW
+drop, VDD and VSS            1.92%, 1.76%   1.71%, 2.28%   1.72%, 1.32%
+===========================  =============  =============  =============
 
-Of the 0.43 mW, the new registers of the response unit draw 0.14 mW, the
-clock tree, built again on the new placement, 0.19 mW more with 61 fewer
-buffers, and the combinational cells 0.09 mW more. The logic power goal of
-release 2.1 is therefore missed, and it stands in the pending list with
-that figure. The registers that load once in many cycles and carry no gate
-(the error log's event words, ``fresh``, the armed and sweep words of the
-banks) draw about 0.4 mW together and are where it can be won back; no
-build has tried it yet.
-
-The drop on VSS misses its goal too, 15.9 mV (2.28%) against 14.0 mV. The
-new tree put a level-0 clock buffer, bank 6's clock gate and its SRAM's
-clock buffer side by side on one VSS rail in the channel of banks 6 and 7,
-and 6.5 mV of the drop lies in that rail. The release 2.2 run's figures are
-in runs/release_2_2.rst, and both goals stand in the pending list.
+Against the first build, summed from both runs' ``power/instances.tsv``,
+the newly gated registers' flops draw 0.30 mW less, the clock buffers 0.16
+mW less, and all clock gates together 0.01 mW less. Against release 2.1 the
+block now draws 0.03 mW less logic power, with the 127 flops of the mend
+included. The second VSS straps took the VSS worst node from 15.93 to
+9.21 mV, and the straps' share of it from 6.37 to 2.29 mV. The power and
+drop figures rest on the typical-only SRAM view and are estimates.

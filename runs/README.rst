@@ -431,3 +431,39 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0 router markers
      - SIGNOFF FAIL, goals (VSS drop 2.28% not yet listed; logic power 11.635 mW open), 212 M4.S.2 between SRAM pins; exit 1
      - 34,443 cells, 1,046 hold delay cells, 5,893.5 um2; 53.05 mW; final DEF 12f0846b
+   * - holds_2_2_trial2 (record: holds_2_2)
+     - working tree of 8ce7f99 before its crossing limits, ``make holds THREADS=8``, then ``signoff run --only power,ir,slack,corners``
+     - final and views; sign-off power, drop and slack; own checks
+     - +50.7 (sign-off, func SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0 router markers
+     - logic power 11.168 mW, drop 1.72% VDD, 1.32% VSS; rule report FAIL (0.120 um of M4 on one trunk, its load at a row end); chain check on the old limits
+     - 33,887 cells, 943 hold delay cells, 205 clock gates; final netlist proved
+   * - holds_2_2_trial3 (record: holds_2_2)
+     - as trial 2 with ``CTS_SRAM_FIRST_STEP=0``, 6 threads
+     - final and views; sign-off power, drop and slack
+     - +58.3 (sign-off, func SS)
+     - 0
+     - +7.29 (sign-off, FF)
+     - 0 router markers
+     - hold under the +8 ps goal; logic power 11.292 mW, drop 1.72% VDD, 1.33% VSS
+     - not kept
+   * - holds_2_2_trial2_eco (record: holds_2_2)
+     - trial 2 from its routed database with f27d43f's ECO stage, ``make holds``, own checks, ``make holds-final-equivalence``
+     - ECO, final, views, own checks, final netlist proof
+     - not run
+     - 0
+     - not run
+     - 0 router markers
+     - every own check PASS; final netlist EQUIVALENT
+     - final DEF 10d101aa
+   * - release_2_2_second (record: release_2_2)
+     - f27d43f, clean checkout beside the locked limits, ``make signoff``
+     - releases 2.1 and 2.2 to GDS and views, 2.1 DEF, own checks, benches on broken RTL, final netlist proof (equivalent), full sign-off
+     - +50.7 (sign-off, func SS)
+     - 0
+     - +11.40 (sign-off, FF)
+     - 0 router markers
+     - SIGNOFF OPEN, 28 passed, drc open on its 'tool:' row (262 M4.S.2 between SRAM pins); goals met; exit 0
+     - 33,887 cells, 943 hold delay cells, 5,905.3 um2; 52.65 mW, logic 11.17 mW; final DEF 10d101aa

@@ -116,3 +116,81 @@ their bars with two survivors:
   lowest bank among the earliest arrivals when the stamps of heads with one
   count form a cycle;
 - 98 (control): bit 1 of ``covered[b] - 3'd1`` inverted.
+
+Second layout: trials 2 and 3
+-----------------------------
+
+The first release run (runs/release_2_2.rst, at c148b7d) left the logic
+power and VSS drop goals missed and the final netlist unproved. Four
+settings answer the causes (the plan, section Release 2.2, Layout):
+clock gates on the error log's event words and first index, the banks'
+armed words and the fresh counts (``CLOCK_GATE_MIN_BITS`` 7); no SRAM
+through a copy of its bank gate (``CTS_SRAM_GATE_COPIES = 0``); second VSS
+straps (``PDN_VSS_SECOND_STRAPS = 1``); the SRAM branch's first buffer half
+a step from its tap's driver (``CTS_SRAM_FIRST_STEP = 0.5``). Two builds
+ran side by side from clean copies of the working tree of 8ce7f99 before
+its crossing limits (``make holds``): trial 2 with all four on 8 threads,
+trial 3 the same with ``CTS_SRAM_FIRST_STEP=0`` on 6 threads, about 11
+minutes each. Each was judged by ``signoff run
+signoff/marimba_stc_holds.toml --only power,ir,slack,corners -j 6`` with
+its own ``--out``, and the drop split by scripts/drop_map.py on its ``ir``
+results.
+
+Synthesis (the same for both): 27,326 cells, 8,777 flops, 205 clock gates
+for 6,406 bits (first build: 27,723 cells, 180 gates for 6,160 bits). The
+tree clocked every SRAM behind its bank's own gate. Bank 4's had no tap
+near the median flop arrival, 350.9 ps at SS: its SRAM came at 376.5 ps
+in trial 2 and 380.5 ps in trial 3; the other seven within 9 ps of the
+median.
+
+============================  ==============  ==============  ==============
+figure                        trial 1         trial 2         trial 3
+============================  ==============  ==============  ==============
+first SRAM buffer             at the driver   half a step     at the driver
+logic power, TT               11.635 mW       11.168 mW       11.292 mW
+total power (SRAM estimate)   53.05 mW        52.65 mW        52.77 mW
+drop VDD, worst node          1.71%           1.72% (12.06    1.72% (12.03
+                                              mV)             mV)
+drop VSS, worst node          2.28% (15.93    1.32% (9.21     1.33% (9.28
+                              mV)             mV)             mV)
+setup func SS                 +61.7 ps        +50.7 ps        +58.3 ps
+hold FF, both modes           +12.75 ps       +11.40 ps       +7.29 ps
+============================  ==============  ==============  ==============
+
+Trial 1's figures are those of the release run at c148b7d. On VSS the
+worst node of trials 2 and 3 lies at (284.04, 143.64) um, 4.95 mV in the
+rail, 1.96 mV in its stack and 2.30 mV in the straps and feed (trial 1:
+6.49, 3.07 and 6.37 mV at the bank 6 gate). The VDD worst nodes are in
+channels, 4.59 mV of trial 2's in the rail. Trial 3 misses the hold goal
+of +8 ps; one build of each does not show whether the first buffer's place
+or the changed tree around it made the difference, and trial 2 was kept.
+Its logic power, summed from ``power/instances.tsv`` by kind against
+trial 1: the newly gated registers' flops 0.30 mW less, clock buffers 0.16 mW
+less (BUFx12 0.73 against 0.83 mW, BUFx4 0.60 against 0.66 mW), the SRAM
+estimate 0.07 mW more.
+
+The project's checks on trial 2 (``make holds-checks``): all passed but
+the rule report::
+
+    CHECK rule-report FAIL trunks FAIL (0.120 um and 2 via enclosures below M5 on 1 of 314 trunks, 0 unrouted); ...
+          clknet_leaf_1_clk: M4 0.120 um at (273.648 13.872), via V4 at (273.733 13.872), via V4 at (273.637 13.872)
+
+The ECO stage had tried twice to move the piece's load, ``clkbuf_3_3_0_clk``,
+0.27 um west toward it, but the load stood at the west end of its row
+beside the edge tap, and the legalizer put it in the next row down each
+time. f27d43f moves such a load 1.0 um the other way (``ECO_TRUNK_AWAY``);
+the ECO stage of trial 2 run again from the routed database moved it to
+(275.022, 13.770) and left no piece. The checks on that database all
+passed, among them::
+
+    CHECK skew PASS worst 55.4 ps (clk at SS), limit 80 ps
+    CHECK vt-share PASS SLVT 1354 of 33887 cells, 4.00% (limit 32%) in 10_final.v
+    CHECK rule-report PASS trunks PASS (0.000 um and 0 via enclosures below M5 on 0 of 314 trunks, 0 unrouted); ...
+    CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+    CHECK size PASS 33887 cells (limit 36000), 943 hold delay cells (limit 2500) in 10_final.v
+
+The chain check on the new stitch gave 21, 20, 20, 28, 25, 49, 29 and 34
+crossings, which holds.mk now takes as the limits. ``make
+holds-final-equivalence`` proved the final netlist equal to the RTL, both
+before and after the ECO change (the first build's ended undecided after
+about 2,130 s).

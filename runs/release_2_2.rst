@@ -1,9 +1,122 @@
 Release 2.2 runs
 ================
 
-Release 2.2 is commit c148b7d. The runs below used clean clones of it and
-of a7d33e2 before it; the commits after c148b7d change only documents,
-runs/ and signoff/pending.
+Release 2.2 is commit f27d43f, the second 2.2 layout. The runs below used
+clean clones of it and, for the first layout, of a7d33e2 and c148b7d; the
+commits after f27d43f change only documents and runs/.
+
+Release run, at f27d43f
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` on a clean clone of
+f27d43f beside the locked limits (build/ a link to a new, empty folder,
+empty HOME), started at 15:08 and ended at 16:46, 5,871 s, with exit status
+0. It ran the same steps as the run at c148b7d below. CI (``.ci/run`` on
+another clean clone of f27d43f, empty HOME, 4 threads) ran beside it: 8
+passed.
+
+The DEFs and the benches on broken RTL gave the lines of the c148b7d run,
+the chain check on the new limits::
+
+    build/chains/10_final.def: OK
+    feed points: VDD 402, VSS 400
+    pin table: 240 signal pins (north 116, south 18, west 106, east 0), all 240 in flow/pin_order.cfg in order; 401 supply straps; written to build/holds/pins.rst
+    pass  214 gate groups, each in one run of one chain ()
+    Chain check: 0 misses
+
+md5 of the final DEFs: build/chains be248a976e55d4f628c1bd71f68d5ee7 (release
+2.1, as released), build/holds 10d101aa4a5a74a24e49d3ab8d8089e1 (release
+2.2, equal to that of trial 2 after the ECO change, runs/holds_2_2.rst).
+
+The project's checks and the added steps::
+
+    CHECK scan-shift PASS 9 of 9 chains, 8769 flops, 256 bits each
+    CHECK reset-xcheck PASS 0 unknown or nonzero samples (rtl and netlist)
+    CHECK skew PASS worst 55.4 ps (clk at SS), limit 80 ps
+    CHECK vt-share PASS SLVT 1354 of 33887 cells, 4.00% (limit 32%) in 10_final.v
+    CHECK utilization PASS floorplan 2_1_floorplan: core 51.12%, outline 9.01%, ratio 12.000:1; layout 10_final: core 53.75%, outline 9.47%, ratio 12.000:1
+    CHECK rule-report PASS trunks PASS (0.000 um and 0 via enclosures below M5 on 0 of 314 trunks, 0 unrouted); ...
+    CHECK views-readback PASS 21 items, model within 2.0 ps of flat timing
+    CHECK size PASS 33887 cells (limit 36000), 943 hold delay cells (limit 2500) in 10_final.v
+    views-readback fails on the lost net, the shifted setup and the shifted output arc, as it must
+    model_checks.py stops on the measurement 1 ps off the model, as it must
+    model_checks.py --mode delta stops on the measurement 1 ps off the model at zero slew, as it must
+    hold delay cells in build/holds/10_final.def: 943, in 804 chains, counted 943
+    func: worst sign-off hold 11.40 ps, from u_ingress.ingress_data[57]$_DFFE_PP_/QN to u_ingress.ingress_data[40]$_DFFE_PP_/SI (shift hop, free clock)
+
+The views read back within 0.91 ps (``resp_data[38]`` rise at SS, 796
+arcs of 217 ports at SS and at FF). The equivalence step proved the final
+netlist equal to the RTL in 21 s (its verdict is quoted in tools/README.rst,
+Notes): every SRAM is clocked behind its bank's own gate.
+
+Sign-off: ``SIGNOFF OPEN marimba_stc_holds (not signed off): 28 passed;
+open: drc; not applicable: antenna, rebuilt, levels, faults, record``::
+
+    OPEN  drc          3 of 4 items passed, 3984 s
+            fail rule/M4.S.2: 262 of 'Min. horizontal spacing between M4 : 40nm' at (90.16, 7.55) in marimba_stc, ... [open: tool: ...]
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+The drc check's draw of 742 windows found 262 M4.S.2 markers (the first
+layout's draw 212), no rule beyond the stock ones.
+``scripts/marker_edges.py --layer 40/0 --rule M4.S.2 --macro fakeram`` on
+the run's violations.txt and 10_final.gds: 131 pairs 0.024 um apart, each
+with one side within 0.001 um of a block M4 shape, all on the eight SRAM
+pin-edge lines (x = 34.3, 47.4, 90.2, 103.2, 272.7, 285.8, 328.6 and
+341.6 um), as in releases 1.0 to 2.1. The 'tool:' row of signoff/pending
+stands. The goals: cell area 5,905.3 um2 (at most 6,050), hold +11.40 ps
+(at least +8), logic power 11.169 mW (at most 11.44), drop 1.724% (at most
+2.0).
+
+The drop, split through the nearest stack by ``scripts/drop_map.py --ir
+build/signoff/ir``: VDD 12.07 mV (1.72%) at ``FILLER_301_5060`` (275.45,
+83.43) um in the channel of banks 4 and 5, 4.59 mV in the rail, 2.61 mV in
+the stack, 4.87 mV in the straps and feed; VSS 9.21 mV (1.32%) at
+``FILLER_524_5219`` (284.04, 143.64) um, 4.95, 1.96 and 2.29 mV. No pin
+lies above 1.8% on either rail.
+
+Figures, first 2.2 layout (c148b7d) against this run
+----------------------------------------------------
+
+================================  =======================  =======================
+figure                            first layout, c148b7d    release 2.2, f27d43f
+================================  =======================  =======================
+synthesized cells                 27,723                   27,326
+clock gates                       180                      205
+placed instances (no taps, fill)  34,443                   33,887
+hold delay cells                  1,046                    943
+cell area                         5,893.5 um2              5,905.3 um2
+utilization, routed               53.73%                   53.75%
+setup, func SS                    +61.7 ps                 +50.7 ps, ``g_bank[2]``
+                                                           ``s2_forward`` to
+                                                           ``s3_value[23]``
+setup, shift SS                   +577.2 ps                +628.8 ps
+hold, FF, func and shift          +12.75 ps                +11.40 ps, a shift hop
+                                                           in ``u_ingress.
+                                                           ingress_data``
+logic power (TT)                  11.64 mW                 11.17 mW
+total power (TT, estimate)        53.05 mW                 52.65 mW, of which
+                                                           41.48 mW SRAM
+drop, VDD                         1.71%                    1.72%
+drop, VSS                         2.28%                    1.32%
+clock skew, own check, SS         44.5 ps                  55.4 ps
+clock skew, sign-off              44.6 ps                  53.4 ps
+port skew, clk, SS                19.1 ps                  24.5 ps
+clock slew, TT                    23.1 ps                  23.9 ps
+SLVT share                        9.70%                    4.00%
+mutants                           29 of 30, 20 of 20       29 of 30, 20 of 20
+final netlist proof               undecided                equivalent
+================================  =======================  =======================
+
+The mutant left is again 22, ``head_valid[1]`` stuck at 0 in the
+fallback's set of earliest heads, which no input can show at the ports
+(README, release 2.2).
+
+The first layout
+----------------
+
+The runs below released the first 2.2 layout at c148b7d, which the
+release above replaces.
 
 First release run, at a7d33e2
 -----------------------------
@@ -96,8 +209,8 @@ holds-final-equivalence`` in another folder, after the release run's
 layouts, beside its sign-off) and ended the same way: "INCONCLUSIVE
 (exit 2): budget-exhausted the search for a relation used up its share at
 2149 s". Sign-off's own ``equiv`` and ``rtl`` checks of the final netlist
-passed. No hint that pairs a gate's copy with the gate was tried, and no
-tree was built without the copies.
+passed. No hint that pairs a gate's copy with the gate was tried; the
+second layout (f27d43f, above) builds the tree without copies.
 
 Sign-off
 --------

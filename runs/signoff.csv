@@ -83,17 +83,17 @@ marimba_stc_gated,wire_length_um,625051
 marimba_stc_holds,bench_cycles,26883
 marimba_stc_holds,bench_mixed_updates_per_cycle,1.6
 marimba_stc_holds,bench_updates_per_cycle,2
-marimba_stc_holds,cell_area_um2,5893.47
+marimba_stc_holds,cell_area_um2,5905.29
 marimba_stc_holds,core_area_um2,61955.8
 marimba_stc_holds,die_area_um2,351631
 marimba_stc_holds,excepted_endpoints,152
 marimba_stc_holds,exceptions,14
-marimba_stc_holds,hold_slack_ns,0.012752
-marimba_stc_holds,logic_power_mw,11.635
+marimba_stc_holds,hold_slack_ns,0.011398
+marimba_stc_holds,logic_power_mw,11.1689
 marimba_stc_holds,max_delays_ns,1
 marimba_stc_holds,period_ns,1
-marimba_stc_holds,power_mw,53.0467
-marimba_stc_holds,setup_slack_ns,0.061706
-marimba_stc_holds,synth_cells,27715
-marimba_stc_holds,timed_endpoints,36514
-marimba_stc_holds,wire_length_um,599236
+marimba_stc_holds,power_mw,52.6475
+marimba_stc_holds,setup_slack_ns,0.050712
+marimba_stc_holds,synth_cells,27318
+marimba_stc_holds,timed_endpoints,36558
+marimba_stc_holds,wire_length_um,648066
