@@ -467,3 +467,12 @@ SRAM figure rests on the typical-only SRAM view and is an estimate.
      - 0 router markers
      - SIGNOFF OPEN, 28 passed, drc open on its 'tool:' row (262 M4.S.2 between SRAM pins); goals met; exit 0
      - 33,887 cells, 943 hold delay cells, 5,905.3 um2; 52.65 mW, logic 11.17 mW; final DEF 10d101aa
+   * - release_2_2_bars (record: release_2_2)
+     - build of release_2_2_second, ``signoff run --release``
+     - release bars: SIGNOFF FAIL, 29 passed, drc failed on its open row
+     - +50.7 (sign-off, func SS)
+     - 0
+     - +11.40 (sign-off, FF)
+     - not rerun
+     - 262 M4.S.2 between SRAM pins, markers equal to release_2_2_second
+     - figures equal to release_2_2_second (record check 19 of 19)

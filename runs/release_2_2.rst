@@ -112,6 +112,24 @@ The mutant left is again 22, ``head_valid[1]`` stuck at 0 in the
 fallback's set of earliest heads, which no input can show at the ports
 (README, release 2.2).
 
+Release bars, at f27d43f
+------------------------
+
+``signoff run signoff/marimba_stc_holds.toml --release -j 8 --out
+build/signoff_release`` on the release run's build and checkout (empty
+HOME), after the release run, 3,843 s: ``SIGNOFF FAIL marimba_stc_holds
+(not signed off): 29 passed; failed: drc``. Under ``--release`` the open
+row of signoff/pending fails: ``rule/M4.S.2``, 262 markers, the same draw
+as the release run. ``record`` passed 19 of 19: the figures equal the rows
+that the release run wrote to runs/signoff.csv.
+
+CI at the records' commit
+-------------------------
+
+``.ci/run`` on a clean clone of f8e1019 (the release records on top of
+f27d43f and 3144529), empty HOME, ``THREADS=6``: 8 passed, 1,138 s of
+steps.
+
 The first layout
 ----------------
 
