@@ -148,11 +148,10 @@ Response path
 
 Each bank has a response queue of ``RESP_DEPTH`` entries at the hub. The hub
 counts the cycles in which at least one response arrives, and stamps every
-arriving response with that count. The hub holds at most 32 responses, and no
-response that arrives later is sent before an earlier one, so the stamps of
-the waiting responses lie within 32 counts of each other and a 6-bit count
-orders them exactly. Ties are broken by the acceptance stamp. The response
-output register loads whenever it is empty or being transferred.
+arriving response with that count. The oldest waiting head leaves first, by
+its arrival count, compared as section Order among banks describes. Ties are
+broken by the acceptance stamp. The response output register loads whenever
+it is empty or being transferred.
 
 Error log and registers
 -----------------------
@@ -550,8 +549,8 @@ released ones.
 The counts of the waiting heads then lie within 40 of each other. A valid
 head is passed only by older ones, so between two valid heads lie at most
 31 arrival edges of younger waiting responses and one extra step for each
-bank whose read-clear was released, eight at most. The 6-bit count of
-release 1.1 held 32 and is not enough, so the count has seven bits.
+bank whose read-clear was released, eight at most. A 6-bit count is valid
+only within 32 counts and is not enough, so the count has seven bits.
 
 ============================  =====  ===========================================
 register                      flops  contents
